@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had taken no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported faults that they could show. A
+second reading of the plan and the requirements added the cases R9 to R11. The table keeps each failing case,
+its severity, what the design does about it, and the test or run that covers it. Tests named ``test=...`` are runs
+of the top-level testbench (see the testbench section of the README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The latency table registered every channel's sums at the end of cycle 4, although a channel needs two
+       cycles from its products to registered sums. Channel 2 (slot 2) would have sent the previous crossing's
+       energy, or the last beat would have moved to cycle 15. A second slot of 18 Booth rows with the
+       carry-propagate add also passed setup by only 0.18 ns.
+     - serious
+     - Sums are registered in carry-save form at the end of each channel's last product slot, and the
+       carry-propagate add moved into the energy stage and the first phase step. ``phase`` is registered for all
+       four channels in cycle 8, and the last beat is in cycle 14.
+     - Every word compared with the model cycle by cycle in every run; goal ``bench_latency_cycles`` at most 15;
+       slow-corner setup of the product cycles at placement.
+   * - R2
+     - A ring reset between the two stages of the core's request synchronizer cleared the address and data
+       holding registers, so the core wrote {address 0, data 0} into a bank in its spare slot, or a mix of two
+       words.
+     - serious
+     - The holding registers have no reset and load only while request and acknowledge are both low. The core
+       copies them on the edge at which its synchronized request rises.
+     - ``test=reset_sweep``: a ring reset in each core cycle of a coefficient write and of a pedestal write, then
+       the bank and the copies checked for whole old or whole new values.
+   * - R3
+     - A core reset alone cleared the core copies of pedestals, thresholds and the spike fraction while the ring
+       side still held them, so every channel reported wrong energies and the ring could not tell.
+     - serious
+     - A core-reset flag crosses back to the ring side and makes every node send all its registers again. The
+       sticky status bit CORE_RESET_SEEN records the core reset.
+     - ``test=resets``: a core reset in each phase of an open transfer, then every core copy checked against the
+       ring value through the words, and CORE_RESET_SEEN read back.
+   * - R4
+     - An asynchronous reset assertion cleared the registers that drive ``A_MEN``, ``A_WEN`` and ``A_ADDR``
+       between clock edges, inside the macro's setup and hold windows, in about 6% of random reset times.
+     - serious
+     - Registers that drive macro pins have no asynchronous reset. A core reset whose assertion also passes two
+       flops clears them on a clock edge.
+     - The project's check of macro-pin registers on the synthesized netlist, seen to fail once on a netlist that
+       breaks the rule.
+   * - R5
+     - The spike filter summed neighbours that the strips had already zeroed below threshold. A crystal of 100
+       with neighbours of 5 and 1 against a threshold of 8 saw a neighbour sum of 0 and was zeroed as a spike.
+     - serious
+     - Strips send clipped, unthresholded energies and an ``above_threshold`` bit per channel. The top sums the
+       unthresholded neighbours, then applies the spike and threshold zeroing.
+     - ``test=spike``: a large crystal with sub-threshold neighbours (not flagged) and an isolated one (flagged),
+       at the tower's corners, edges and centre.
+   * - R6
+     - Energy was zeroed below the threshold while bin 64 was forced at or below it, so a fit exactly at the
+       threshold kept its energy but lost its measured phase.
+     - minor
+     - One comparison (E greater than the threshold) gives the ``above_threshold`` bit and the forced bin.
+     - ``test=arith``: energies equal to the threshold and one above it.
+   * - R7
+     - A six-step divider for the phase bin needs about 10.2 ns at the slow corner against 8.333 ns.
+     - minor
+     - The phase estimator normalises and uses a reciprocal table; there is no divider.
+     - Slow-corner setup at placement.
+   * - R8
+     - A 60 um I/O gap gave 250 Metal2 and Metal4 tracks for about 150 strip pins and their 211 um corridor; at
+       two-track pin spacing only 124 fit.
+     - minor
+     - The gap is about 75 um, holds no cells, and the pins are placed at one-track spacing.
+     - The CI floorplan check (pin sides and positions, empty gap) and the strip's global-route overflow.
+   * - R9
+     - The SRAM-pin registers were cleared by a reset that was synchronized only on release. Its assertion is
+       asynchronous, so a reset just before the edge of a spare-slot write could clear some address registers and
+       miss the write enable, and the macro would overwrite another weight set. Coefficients are not re-sent after
+       a core reset, so the damage would stay.
+     - serious
+     - Already handled by R4's fix: the registers that reach a macro pin, and the registers that feed them, take
+       a reset whose assertion and release both pass two ``core_clk`` flops, so every pin moves only on an edge
+       and a write that was copied before the reset is repeated whole after it.
+     - The macro-pin register check (R4) and ``test=reset_sweep`` (a core reset in each cycle of a coefficient
+       write, bank contents checked afterwards).
+   * - R10
+     - ``trigger_valid`` did not say where a 96-bit word begins. High in every beat, it stays high for ever once
+       words flow, and a serializer that leaves its reset late cannot find beat 0.
+     - serious
+     - ``trigger_valid`` is high in beat 0 alone, and beats 1 and 2 always follow in the next two cycles
+       (interface, section Trigger bus).
+     - Every run checks ``trigger_valid`` and ``trigger_data`` in every cycle against the model.
+   * - R11
+     - The crossing that a ``bcr`` pulse marks was undefined, since ``bcr`` is one cycle wide and a crossing three.
+       Two readings shift every word's bunch crossing by one against each other.
+     - serious
+     - ``bcr`` in a sample's strobe cycle or in one of the two cycles before it marks that sample (interface,
+       section Where requests meet).
+     - ``test=bcr``: a pulse in each of the three cycles relative to the strobe, and two pulses that mark one
+       sample.

@@ -1,0 +1,366 @@
+Waiheke-TPG specification
+=========================
+
+Waiheke-TPG is the trigger-primitive block of a crystal-calorimeter front-end ASIC. One chip reads one 4x4
+trigger tower. Sixteen ADC channels deliver a 12-bit sample and a gain bit every bunch crossing (40 MHz). Each
+channel gets a five-sample shaping fit per crossing, with weights that the pulse phase of the same channel chose
+two crossings earlier. The top of the block filters spikes, sums the four strips and the tower, and sends one
+96-bit trigger word per crossing as three 32-bit beats. The core runs at 120 MHz on IHP SG13G2, so a crossing is
+three core cycles, called slots 0, 1 and 2.
+
+The ports, registers, ring protocol and resets are specified in the companion document *Waiheke-TPG interface*.
+This document gives the arithmetic, the pipeline and the physical plan.
+
+Levels and names
+----------------
+
+========================  =========  ==============================  =============================
+Level                     Module     Instances                       Hardened
+========================  =========  ==============================  =============================
+Top (the block)           tpg_top    one                             yes
+Strip (partition)         tpg_strip  ``u_strip0`` to ``u_strip3``, R0  yes, one GDS, LEF and Liberty
+========================  =========  ==============================  =============================
+
+Strip s holds channels 4s to 4s+3. Crystal (s, j) of the tower is channel c = 4s+j. Its in-tower neighbours are
+the crystals (s', j') with \|s'-s\| <= 1 and \|j'-j\| <= 1, other than itself: eight for the four centre crystals,
+five on an edge and three in a corner.
+
+The number of multipliers in each strip is the package parameter ``N_MUL`` in ``tpg_pkg`` (allowed 11 to 16,
+planned 12). The top instantiates the strips with no parameter override.
+
+Units
+-----
+
+======================  =========  ==============================================================
+Module                  Level      Function
+======================  =========  ==============================================================
+tpg_sample_stage        strip      input register, pedestal subtraction, gain scaling
+tpg_window              strip      five-sample window and gain history of a channel
+tpg_multiplier_array    strip      ``N_MUL`` shared multipliers, slot schedule, carry-save sums
+tpg_coef_bank           strip      one bank: two 512x32 SRAM macros at one address
+tpg_coef_read           strip      read addresses, spare-slot writes, weight data registers
+tpg_energy              strip      carry-propagate add, energy clip and threshold compare
+tpg_phase_estimator     strip      normalisation, reciprocal table and phase bin
+tpg_ring_node           both       ring frame decoder, shadow registers, transfer to the core
+tpg_spike_filter        top        neighbour sums, spike decision, threshold zeroing
+tpg_adder_tree          top        strip sums, tower sum, tower time
+tpg_framer              top        trigger word, three beats, bc0
+tpg_ring_master         top        ring port interface and daisy-chain master
+tpg_reset_sync          both       reset synchronizers of one level
+tpg_sync                both       two-flop synchronizer (wrapper)
+tpg_clock_gate          both       clock gate with test enable (wrapper of ``sg13g2_slgcp_1``)
+======================  =========  ==============================================================
+
+The split of the strip datapath into modules may be finer than this table. The names in it are kept.
+
+Number formats
+--------------
+
+All widths below are exact. Signed values are two's complement, and ``>>>`` is an arithmetic shift right
+(rounding towards minus infinity).
+
+Sample stage
+~~~~~~~~~~~~
+
+For channel c with ADC code ``code`` (12 bits, unsigned) and gain bit ``g`` (1 = low gain), the sample stage
+computes::
+
+    d = code - PEDESTAL[c][g]                  13 bits signed, -4095 to 4095
+    x = (g == 1) ? 12 * d : d                  17 bits signed, -49140 to 49140
+
+The gain ratio of 12 is built as ``(d << 3) + (d << 2)``. The pedestals are ring registers (12 bits each, one
+per channel and gain).
+
+Window
+~~~~~~
+
+Each channel keeps its last five values of x and their gain bits. Position 0 is the oldest and position 4 the
+newest sample. The window shifts once per accepted sample. After a core reset every position holds x = 0 and
+g = 0.
+
+Fit
+~~~
+
+A weight set is one 64-bit word of eight signed 8-bit weights, weight k in bits 8k+7 to 8k. Weights 0 to 4 are
+the amplitude weights a0 to a4 and weights 5 to 7 the time weights t0 to t2::
+
+    A = a0*x0 + a1*x1 + a2*x2 + a3*x3 + a4*x4            26 bits signed
+    T = t0*x1 + t1*x2 + t2*x3                            26 bits signed
+
+Each product is at most 128 x 49140 = 6,289,920 in magnitude, so five of them fit in 26 bits.
+
+Energy and threshold
+~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    E     = min(max(A >>> 8, 0), 4095)                   12 bits unsigned
+    above = (E > THRESHOLD[c])                           THRESHOLD is a 12-bit ring register
+
+The strip sends E unthresholded together with ``above``. The same comparison forces the phase bin below.
+
+Phase bin
+~~~~~~~~~
+
+When ``above`` is 0 the bin is 64 (zero phase). Otherwise A >= 256, and the bin is computed in two steps. The
+first step normalises::
+
+    e   = position of the leading one of A           8 to 24
+    idx = (A >> (e - 5)) & 31                          the five bits below the leading one
+    Tn  = min(max(T >>> (e - 5), -128), 127)           8 bits signed
+
+The second step takes the reciprocal of the normalised amplitude D = 32 + idx from a 32-entry table and maps the
+ratio T/A onto 128 bins::
+
+    R[idx] = floor(8192 / (65 + 2*idx))                7 bits, 126 down to 64
+    offset = (Tn * R[idx]) >>> 6
+    bin    = min(max(64 + offset, 0), 127)
+
+R approximates 4096 / (D + 0.5), so ``offset`` is about 64 T / A. A pulse whose time sum equals its amplitude
+reads bin 127, and one with T = -A reads bin 0.
+
+For example, A = 100,000 and T = 12,500 give e = 16, idx = (100000 >> 11) & 31 = 16, Tn = 12500 >>> 11 = 6,
+R[16] = floor(8192 / 97) = 84, offset = 504 >>> 6 = 7 and bin 71.
+
+Weight address
+~~~~~~~~~~~~~~
+
+The bank word that holds the weights of a fit is::
+
+    word = {pair_channel, g_central, bin_previous}      9 bits
+
+``pair_channel`` is 0 for the first channel of the bank's pair (channel 0 in bank A, channel 2 in bank B) and 1
+for the second. ``g_central`` is the gain bit of the central sample (position 2) of the window that the fit
+uses. ``bin_previous`` is the phase bin of the same channel's fit two crossings earlier. Bank A holds channels 0
+and 1 and bank B channels 2 and 3, so a bank holds both gains and all 128 bins of two channels.
+
+After a core reset every channel's phase register holds 64, so the first two fits use bin 64.
+
+Spike filter and sums (top)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each crystal, with E and ``above`` from the strips and the 8-bit ring register ``SPIKE_FRACTION`` (f)::
+
+    N        = sum of E over the crystal's in-tower neighbours       15 bits unsigned
+    spike    = above and (256 * N < f * E)
+    filtered = (above and not spike) ? E : 0
+
+The neighbour sum uses the unthresholded energies, so small neighbours below their threshold still protect a
+real shower. With f = 0 no crystal is ever a spike, and f = 0 is the reset value.
+
+::
+
+    strip_sum[s] = sum over j of filtered(s, j)                     14 bits unsigned
+    tower_sum    = sum over s of strip_sum[s]                       16 bits unsigned
+    tower_time   = bin of the crystal with the largest filtered energy; among equal energies the lowest
+                   channel number; 64 when every filtered energy is 0
+
+Trigger word
+~~~~~~~~~~~~
+
+A trigger word has 96 bits and is sent as three beats on ``trigger_data``. ``trigger_valid`` is high in beat 0
+alone, and beats 1 and 2 always follow in the next two cycles.
+
+======  ==========  =========================================
+Beat    Bits        Field
+======  ==========  =========================================
+0       13:0        strip_sum[0]
+0       27:14       strip_sum[1]
+0       31:28       spike flags of channels 0 to 3 (bit 28 = channel 0)
+1       13:0        strip_sum[2]
+1       27:14       strip_sum[3]
+1       31:28       spike flags of channels 4 to 7
+2       15:0        tower_sum
+2       22:16       tower_time
+2       23          bc0
+2       31:24       spike flags of channels 8 to 15 (bit 24 = channel 8)
+======  ==========  =========================================
+
+``bc0`` is set in the word of a sample when ``bcr`` was high in that sample's strobe cycle or in one of the two
+cycles before it. With the strobe in cycle 0 of a crossing, a ``bcr`` pulse in cycle 0 marks that crossing's
+sample, and a pulse in cycle 1 or 2 marks the next crossing's sample. Between words (no sample accepted) the
+block drives ``trigger_data`` and ``trigger_valid`` low.
+
+Pipeline
+--------
+
+A crossing's sample is on ``sample_data`` with ``sample_strobe`` high in cycle 0. The strobe must come every
+third cycle once samples flow. Each strip counts slots from its own registered strobe, so slot 0 of the
+crossing of the sample strobed in cycle 0 is cycle 2. A strobe that arrives out of step restarts the count, and
+the words of the crossings around it are undefined until five crossings of regular strobes have passed.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+A fit has 8 products, so a strip has 32 products a crossing for 3 x ``N_MUL`` product places. The products are
+taken in the order channel 0, channel 3, channel 1, channel 2, each channel in weight order 0 to 7. Every channel
+falls in at most two consecutive slots of one crossing, and the two channels of a bank never both need their
+weights in one slot, because a bank has one weight data register. The schedule is:
+
+======  ============================  ============================  ============================
+N_MUL   Slot 0                        Slot 1                        Slot 2
+======  ============================  ============================  ============================
+11      ch0 (8), ch3 (3)              ch3 (5), ch1 (6)              ch1 (2), ch2 (8)
+12      ch0 (8), ch3 (4)              ch3 (4), ch1 (8)              ch2 (8)
+13      ch0 (8), ch3 (5)              ch3 (3), ch1 (8)              ch2 (8)
+14      ch0 (8), ch3 (6)              ch3 (2), ch1 (8)              ch2 (8)
+15      ch0 (8), ch3 (7)              ch3 (1), ch1 (8)              ch2 (8)
+16      ch0 (8), ch3 (8)              ch1 (8), ch2 (8)              none
+======  ============================  ============================  ============================
+
+At 11, 12 and 16 this is the plain packing of the product order, ``N_MUL`` products a slot. At 13 to 15 the
+plain packing would put channels 3 and 2 of bank B in slot 1 together, so channel 2 keeps slot 2 and some
+multipliers stay idle in slots 1 and 2.
+
+Products are added in carry-save form. A channel's amplitude and time sums are registered in carry-save form at
+the end of its last product slot. The carry-propagate add follows in the next cycle, together with the energy
+clip, the threshold compare and the first phase step. The second phase step takes one more cycle and loads the
+channel's phase register.
+
+Weight loop
+~~~~~~~~~~~
+
+A channel's read address goes to its bank's pins two slots before its first product slot. The macro captures
+the address at the end of that slot, and the read data is registered at the macro pins at the end of the next
+one. The data register then feeds the multiplier operands directly. With the first product slot f and the
+last slot l of a channel, and the phase register loading at the end of cycle P:
+
+=======================  ================================================
+Cycle                    Stage
+=======================  ================================================
+P to P+1                 address multiplexer to the SRAM pins
+P+1 to P+2               SRAM access; read data registered at the pins
+P+2 to P+3               products of slot f, carry-save
+P+3 to P+4               products of slot l; carry-save sums registered
+P+4 to P+5               carry-propagate add, energy, normalisation
+P+5 to P+6               reciprocal table, multiply, bin; phase register
+=======================  ================================================
+
+The loop of a two-slot channel is six cycles, the requirement's limit, with no cycle to spare. A one-slot
+channel finishes a cycle early, and its phase register waits a cycle for the address slot. The fit of the
+sample strobed at crossing n therefore chooses the weights of the fit at crossing n+2, at every ``N_MUL`` of
+the allowed range.
+
+With 12 multipliers, bank A presents channel 0's address in slot 1 and channel 1's in slot 2, and bank B
+channel 3's in slot 1 and channel 2's in slot 0. A read in slot 1 or 2 serves the next crossing's fit, a read
+in slot 0 the same crossing's. Bank A's spare slot is 0 and bank B's is 2. The same holds at 11 and at 13 to 15.
+At 16 both banks read in slots 1 and 2 and keep slot 0 spare. The weight data register of a bank
+loads only in the cycle after a read, so a channel whose products span two slots keeps its weights for both.
+
+A bank writes only in its spare slot. A coefficient write from the ring waits for it and writes the whole
+64-bit word to both macros in that cycle. A read in a later cycle sees the new word and a read in an earlier
+one the old word, and the two never meet in one cycle.
+
+The gain bit in the address is that of the window's central sample at the time of the fit. For a read one
+crossing ahead of the fit this is the second newest sample in the window at read time, and for a read in the
+fit's own crossing the central one.
+
+Latency
+~~~~~~~
+
+==========  ===================================================================
+Cycle       Event (sample on the port in cycle 0)
+==========  ===================================================================
+1           strip input register
+2           sample stage result in the window
+2, 3, 4     slots 0, 1 and 2
+5           channel 2's energy completed, clipped and compared
+6           strip ``energy``, ``above_threshold`` and ``fit_valid``
+7           top input register
+8           neighbour sums; strip ``phase`` of all four channels
+9           spike decision and threshold zeroing; top phase register
+10          strip sums; largest energy and its bin within each strip
+11          tower sum and tower time; framer register
+12, 13, 14  beats 0, 1 and 2 on ``trigger_data``
+==========  ===================================================================
+
+Each row names the cycle in which the register holds its value. The latency from the cycle in which sample n is
+on ``sample_data`` with its strobe to the cycle in which the last beat of word n is on ``trigger_data`` is 14
+cycles, against the requirement's limit of 15. A new word starts every third cycle, so the block delivers one
+word per crossing.
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` (120 MHz) clocks the fit, the top logic and the core side of every ring node. ``ring_clk``
+(10 MHz, asynchronous) clocks the ring and the ring side of every node. In scan shift both run at 25 MHz. Each
+level has one tree per clock, entered from the level's clock pins.
+
+Every reset is asserted asynchronously and released through a synchronizer of two flops on its own clock, at
+each level. ``test_mode`` bypasses the synchronizers. The registers whose outputs reach an SRAM pin through logic
+(the slot counters, phase and gain registers, write staging, enables) have no asynchronous reset. They are
+cleared on a clock edge by a core reset whose assertion also passes through two ``core_clk`` flops, so that a
+reset never moves a macro pin between edges.
+
+Each configuration value crosses from ``ring_clk`` to ``core_clk`` by a four-phase request and acknowledge,
+one transfer at a time per node, through ``tpg_sync`` synchronizers in both directions. The ring side's holding
+register has no reset and loads only while request and acknowledge are both low. The core side copies it on
+the edge at which the synchronized request rises. A ring reset therefore cuts a transfer either before the core
+has copied it or after, and a transfer completes whole or not at all. The core side applies a value only at a
+crossing boundary (see the interface document, section Configuration timing). A core reset alone clears the
+core copies. A flag carried back through a synchronizer then makes every ring node send all its registers again.
+
+Clock gates use ``tpg_clock_gate`` with its test enable on ``scan_en``. They serve the window, the weight data
+registers, the phase registers and the configuration copies.
+
+Test
+----
+
+Full scan with clock gating: four chains in each strip and two at the top, stitched by location after global
+placement. A chain that passes from one clock's flops to the other's goes through a lockup latch. No chain ends
+on a synchronizer's first stage. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1. The SRAM enables
+``A_MEN`` and ``A_WEN`` are held off while ``scan_en`` is high.
+
+Memories
+--------
+
+Each bank is ``tpg_coef_bank``, two ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros at one address: ``u_lo`` holds
+weights 0 to 3 (word bits 31 to 0) and ``u_hi`` weights 4 to 7. Two 512x32 macros were chosen over two 256x64
+because one address reaches both halves with no bank select in the loop, and because the pair takes 159,440 um2
+against 186,360 um2. The price is the slower access, 6.44 ns at the slow corner against 5.15 ns, which leaves
+about 1.0 ns for the data register's wire and clock skew, so the data register stands at the macro pins.
+``A_BM`` is all ones, ``A_DLY`` is tied to 1 and the BIST pins are tied inactive. The withdrawn 512x64 macro
+appears in no list that the flow reads, and the build fails on any instance of it.
+
+Floorplans
+----------
+
+Strip
+~~~~~
+
+The strip is a tall rectangle. Bank B sits along the top edge in R0, its pins facing down. Bank A sits along the
+bottom edge in MX, its pins facing up, with its two macros apart by an I/O gap of about 75 um through which all
+150 signal pins reach the logic. The gap holds no cells. The logic lies between the two macro rows, each bank's
+data registers along its pin edge and the multiplier array between them. Signals route on Metal1 to Metal5. The
+grid has Metal1 rails, TopMetal1 straps over the whole strip, and Metal5 straps across the SRAMs that cross their
+Metal4 supply pins. The strip's supply pins are on TopMetal1.
+
+==============================================  =============================
+Quantity                                        Plan
+==============================================  =============================
+SRAM area, 4 x 416.64 x 191.34 um               318,880 um2
+Standard cells, about 17,000                    about 280,000 um2
+Core at 53%, (cells + macros) / core            about 1,130,000 um2
+Width, 2 x 416.64 + 75 + 2 x 10 um              about 928 um
+Height                                          about 1,220 um
+==============================================  =============================
+
+Top
+~~~
+
+The four strips stand side by side in channel order, strip 0 at the left, with plain channels of at most 40 um
+between them and no cells in the channels. Below them a band spans the die. It carries the sample bus up to the
+strips and holds the top logic, with each strip's part of the spike filter and its strip sum under that strip,
+and the tower sum and framer at the right end above the trigger pins. The ring master and the top's reset
+synchronizers sit at the left end near their pins. The outline is 2.5:1. Signals route up to TopMetal1, and
+TopMetal2 straps across the die carry the chip's power and join the strips' TopMetal1 pins.
+
+==============================================  =============================
+Quantity                                        Plan
+==============================================  =============================
+Width, 4 x 928 + 3 x 40 + 2 x 60 um             about 3,950 um
+Height at 2.5:1                                 about 1,580 um
+Band under the strips                           about 320 um
+==============================================  =============================
+
+The static IR-drop limit of 3% is shared as 2.0% in the strip and 1.0% at the top, since the drops add.
