@@ -74,9 +74,10 @@ gives one trigger word. The first 14 cycles after the first strobe that follows 
 the words of the first four crossings come from partly filled windows (positions that have not been loaded yet
 hold x = 0).
 
-If the strobe stops, no words are sent. If it comes out of step (not a multiple of three cycles after the
-previous one), the strips restart their slot count from it, and the words of the five crossings that follow are
-undefined.
+If the strobe pauses for whole crossings, no words are sent meanwhile, and the next fit of a channel takes its
+weights with the bin of that channel's previous fit. If it comes out of step (not a multiple of three cycles
+after the previous one), the strips restart their slot count from it. That is a fault of the sample source,
+and the words after it are not specified until the next core reset.
 
 Trigger bus
 -----------
@@ -189,11 +190,15 @@ fit and word uses either the old value or the new one, never a mix.
 =================  =========================================  ========================================
 Register           Core copy changes                          First user of the new value
 =================  =========================================  ========================================
-PEDESTAL           at the edge on which the window loads      the next sample accepted after that edge
+PEDESTAL           at the end of slot 2                       the next sample accepted after that edge
 THRESHOLD          at the end of slot 0                       the fit of the crossing after that slot
-SPIKE_FRACTION     when the top input register takes a fit    the next word after that edge
+SPIKE_FRACTION     when the top input register takes a fit,   the next word after that edge
+                   or every third cycle while no fit arrives
 COEFFICIENT        in the bank's next spare slot              every read of that word after the slot
 =================  =========================================  ========================================
+
+The slot count of each strip runs on when no samples arrive, so a configuration write also takes effect before
+samples flow. While samples flow, the end of slot 2 is the edge on which the window loads.
 
 From the ring edge that samples the last data bit of a write frame at the target to the edge at which the core
 copy changes, at most 2 ring cycles pass. The testbench may therefore see the switch at any crossing boundary in

@@ -186,8 +186,10 @@ Pipeline
 
 A crossing's sample is on ``sample_data`` with ``sample_strobe`` high in cycle 0. The strobe must come every
 third cycle once samples flow. Each strip counts slots from its own registered strobe, so slot 0 of the
-crossing of the sample strobed in cycle 0 is cycle 2. A strobe that arrives out of step restarts the count, and
-the words of the crossings around it are undefined until five crossings of regular strobes have passed.
+crossing of the sample strobed in cycle 0 is cycle 2. Strobes may pause for whole crossings, and the
+slot count runs on meanwhile. A strobe that arrives out of step (not a multiple of three cycles after the
+previous one) restarts the count. That is a fault of the sample source: the phase bins carry it from fit to
+fit, so the words after it are not specified until the next core reset.
 
 Slot schedule
 ~~~~~~~~~~~~~
@@ -250,6 +252,13 @@ loads only in the cycle after a read, so a channel whose products span two slots
 A bank writes only in its spare slot. A coefficient write from the ring waits for it and writes the whole
 64-bit word to both macros in that cycle. A read in a later cycle sees the new word and a read in an earlier
 one the old word, and the two never meet in one cycle.
+
+The bin in the address is the one in the channel's phase register at the read. With regular strobes that is
+the bin of the fit two crossings earlier. After a pause of one crossing or more, it is the bin of the
+channel's previous fit. Before the first strobe after a reset the slot count has no relation to the samples
+yet, so every read of a bank fetches the word of its channel whose products come first (channel 0 in bank A,
+channel 3 in bank B). The first fits after a reset therefore use words {pair channel, 0, 64}, since the window
+and the phase registers start at g = 0 and bin 64.
 
 The gain bit in the address is that of the window's central sample at the time of the fit. For a read one
 crossing ahead of the fit this is the second newest sample in the window at read time, and for a read in the
