@@ -1,0 +1,128 @@
+# Waiheke-TPG build: technology views, synthesis and layout of the strip and the top
+include tools/tools.mk
+-include build/tech/tech.mk
+
+TECH_DIR := $(abspath build/tech)
+RTL_FILES := rtl/tpg_pkg.sv $(filter-out rtl/tpg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+STRIP := build/tpg_strip
+TOP := build/tpg_top
+
+.PHONY: all tech synth-strip synth-top floorplan-strip place-strip floorplan-top place-top \
+        abstract-strip check-withdrawn check-floorplan-strip check-floorplan-top equivalence-strip ci-flow clean-strip clean-top
+.DELETE_ON_ERROR:
+
+all: place-strip place-top
+
+# Technology views without the withdrawn SRAM
+tech: build/tech/tech.tcl
+build/tech/tech.tcl: flow/tech_setup.py
+	python3 flow/tech_setup.py --out build/tech
+	python3 scripts/check_withdrawn.py build/tech/*.list build/tech/tech.mk build/tech/tech.tcl
+
+build/rtl.list: $(RTL_FILES)
+	mkdir -p build
+	printf '%s\n' $(RTL_FILES) > $@
+
+# Synthesis
+synth-strip: $(STRIP)/synth/tpg_strip.v
+$(STRIP)/synth/tpg_strip.v: build/rtl.list $(RTL_FILES) tools/synth.tcl constraints/tpg_strip.sdc constraints/tpg_strip.func.sdc build/tech/tech.tcl
+	$(call synthesize,tpg_strip,$(STRIP)/synth,constraints/tpg_strip.func.sdc,build/rtl.list)
+	python3 scripts/check_withdrawn.py $@
+
+synth-top: $(TOP)/synth/tpg_top.v
+# The top reads the strip as a hardened block, by its abstract and timing view.
+$(TOP)/synth/tpg_top.v: build/rtl.list $(RTL_FILES) tools/synth.tcl constraints/tpg_top.sdc constraints/tpg_top.func.sdc build/tech/tech.tcl \
+                        $(STRIP)/abstract/tpg_strip.slow.lib
+	$(call synthesize,tpg_top,$(TOP)/synth,constraints/tpg_top.func.sdc,build/rtl.list,block=tpg_strip:$(STRIP)/abstract)
+	python3 scripts/check_withdrawn.py $@
+
+# Strip layout, one database per stage
+strip_env = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(STRIP) SDC_FILE=constraints/tpg_strip.func.sdc \
+            SYNTH_NETLIST=$(STRIP)/synth/tpg_strip.v MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+            PLACE_DENSITY=0.62 SCAN_CHAINS="0 1 2 3" CORNER=slow
+STRIP_SDC := constraints/tpg_strip.sdc constraints/tpg_strip.func.sdc
+
+floorplan-strip: $(STRIP)/1_floorplan.odb
+$(STRIP)/1_floorplan.odb: $(STRIP)/synth/tpg_strip.v flow/tpg_strip/floorplan.tcl flow/lib.tcl $(STRIP_SDC)
+	$(call layout_stage,$(strip_env),flow/tpg_strip/floorplan.tcl,$(STRIP)/logs/1_floorplan.log)
+$(STRIP)/2_scan_swap.odb: $(STRIP)/1_floorplan.odb flow/scan_swap.tcl
+	$(call layout_stage,$(strip_env),flow/scan_swap.tcl,$(STRIP)/logs/2_scan_swap.log)
+$(STRIP)/3_pdn.odb: $(STRIP)/2_scan_swap.odb flow/tpg_strip/pdn.tcl
+	$(call layout_stage,$(strip_env),flow/tpg_strip/pdn.tcl,$(STRIP)/logs/3_pdn.log)
+$(STRIP)/4_global_place.odb: $(STRIP)/3_pdn.odb flow/global_place.tcl
+	$(call layout_stage,$(strip_env),flow/global_place.tcl,$(STRIP)/logs/4_global_place.log)
+$(STRIP)/5_scan_stitch.odb: $(STRIP)/4_global_place.odb flow/scan_stitch.tcl
+	$(call layout_stage,$(strip_env),flow/scan_stitch.tcl,$(STRIP)/logs/5_scan_stitch.log)
+place-strip: $(STRIP)/6_place.odb
+$(STRIP)/6_place.odb: $(STRIP)/5_scan_stitch.odb flow/place.tcl
+	$(call layout_stage,$(strip_env),flow/place.tcl,$(STRIP)/logs/6_place.log)
+
+# The strip's abstract and timing views for the top, from the placed strip; one session per corner
+abstract-strip: $(STRIP)/abstract/tpg_strip.slow.lib
+$(STRIP)/abstract/tpg_strip.slow.lib: $(STRIP)/6_place.odb flow/tpg_strip/abstract.tcl
+	$(call layout_stage,$(strip_env) CORNER=fast,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/7_abstract_fast.log)
+	$(call layout_stage,$(strip_env) CORNER=typ,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/7_abstract_typ.log)
+	$(call layout_stage,$(strip_env) CORNER=slow,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/7_abstract_slow.log)
+
+# Top layout with the four strips from their abstract
+top_env = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(TOP) SDC_FILE=constraints/tpg_top.func.sdc \
+          SYNTH_NETLIST=$(TOP)/synth/tpg_top.v MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+          PLACE_DENSITY=0.62 SCAN_CHAINS="16 17" BLOCKS=tpg_strip:$(STRIP)/abstract CORNER=slow
+TOP_SDC := constraints/tpg_top.sdc constraints/tpg_top.func.sdc
+
+floorplan-top: $(TOP)/1_floorplan.odb
+$(TOP)/1_floorplan.odb: $(TOP)/synth/tpg_top.v $(STRIP)/abstract/tpg_strip.slow.lib flow/tpg_top/floorplan.tcl flow/lib.tcl $(TOP_SDC)
+	$(call layout_stage,$(top_env),flow/tpg_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+$(TOP)/2_scan_swap.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl
+	$(call layout_stage,$(top_env),flow/scan_swap.tcl,$(TOP)/logs/2_scan_swap.log)
+$(TOP)/3_pdn.odb: $(TOP)/2_scan_swap.odb flow/tpg_top/pdn.tcl
+	$(call layout_stage,$(top_env),flow/tpg_top/pdn.tcl,$(TOP)/logs/3_pdn.log)
+$(TOP)/4_global_place.odb: $(TOP)/3_pdn.odb flow/global_place.tcl
+	$(call layout_stage,$(top_env),flow/global_place.tcl,$(TOP)/logs/4_global_place.log)
+$(TOP)/5_scan_stitch.odb: $(TOP)/4_global_place.odb flow/scan_stitch.tcl
+	$(call layout_stage,$(top_env),flow/scan_stitch.tcl,$(TOP)/logs/5_scan_stitch.log)
+place-top: $(TOP)/6_place.odb
+$(TOP)/6_place.odb: $(TOP)/5_scan_stitch.odb flow/place.tcl
+	$(call layout_stage,$(top_env),flow/place.tcl,$(TOP)/logs/6_place.log)
+
+# Checks of the flow
+check-withdrawn: build/tech/tech.tcl
+	python3 scripts/check_withdrawn.py build/tech/*.list build/tech/tech.mk build/tech/tech.tcl \
+	    $(wildcard $(STRIP)/synth/tpg_strip.v $(TOP)/synth/tpg_top.v $(STRIP)/*.def $(TOP)/*.def)
+
+$(STRIP)/reports/ci_checks.txt: $(STRIP)/5_scan_stitch.odb flow/ci_checks.tcl
+	$(call layout_stage,$(strip_env) STAGE=5_scan_stitch,flow/ci_checks.tcl,$(STRIP)/logs/ci_checks.log)
+	$(call unmatched_constraints,$(STRIP)/logs/ci_checks.log)
+
+# The floorplan and scan targets, on the legalized copy of the stitched stage and on the placed stage
+check-floorplan-strip: $(STRIP)/reports/ci_checks.txt
+	python3 scripts/check_floorplan.py --level tpg_strip --results $(STRIP) --def $(STRIP)/reports/5_scan_stitch.legal.def
+	if [ -f $(STRIP)/6_place.def ]; then python3 scripts/check_floorplan.py --level tpg_strip --results $(STRIP) --stage 6_place; fi
+
+check-floorplan-top: $(TOP)/6_place.odb
+	python3 scripts/check_floorplan.py --level tpg_top --results $(TOP) --stage 6_place
+
+# Equivalence of the stitched strip netlist with the RTL, in functional mode
+equivalence-strip: $(STRIP)/equivalence/proved
+$(STRIP)/equivalence/proved: $(STRIP)/5_scan_stitch.odb flow/write_netlist.tcl tools/eqcheck_job.yaml $(RTL_FILES)
+	rm -rf $(STRIP)/equivalence
+	mkdir -p $(STRIP)/equivalence/net $(STRIP)/equivalence/ref
+	$(call layout_stage,$(strip_env) STAGE=5_scan_stitch NETLIST_OUT=$(STRIP)/equivalence/net/tpg_strip.v,flow/write_netlist.tcl,$(STRIP)/logs/eqcheck_netlist.log)
+	$(call reference,tpg_strip,$(STRIP)/equivalence/ref/tpg_strip.v,$(RTL_FILES))
+	cp -r $(STRIP)/synth/stages $(STRIP)/equivalence/stages
+	$(call equivalence_job,$(STRIP)/equivalence,tpg_strip,'core_clk'$(comma) 'ring_clk')
+	$(call equivalence,$(STRIP)/equivalence)
+	touch $@
+
+# CI: the strip through global placement and stitching, its checks, the proof and the floorplan check
+ci-flow: tech
+	$(MAKE) $(STRIP)/reports/ci_checks.txt
+	$(MAKE) check-withdrawn
+	$(MAKE) equivalence-strip
+	$(MAKE) check-floorplan-strip
+
+clean-strip:
+	rm -rf $(STRIP)
+clean-top:
+	rm -rf $(TOP)
