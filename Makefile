@@ -58,9 +58,25 @@ place-strip: $(STRIP)/6_place.odb
 $(STRIP)/6_place.odb: $(STRIP)/5_scan_stitch.odb flow/place.tcl
 	$(call layout_stage,$(strip_env),flow/place.tcl,$(STRIP)/logs/6_place.log)
 
-# The strip's abstract and timing views for the top, from the placed strip; one session per corner
+# Clock trees and repair at both corners, routing, fill and the final database
+strip_route_env = $(strip_env) CORNERS="slow fast" CTS_MAX_SKEW=0.15 HOLD_MARGIN=0.1
+cts-strip: $(STRIP)/7_cts.odb
+$(STRIP)/7_cts.odb: $(STRIP)/6_place.odb flow/cts.tcl
+	$(call layout_stage,$(strip_route_env),flow/cts.tcl,$(STRIP)/logs/7_cts.log)
+$(STRIP)/8_global_route.odb: $(STRIP)/7_cts.odb flow/global_route.tcl
+	$(call layout_stage,$(strip_route_env),flow/global_route.tcl,$(STRIP)/logs/8_global_route.log)
+route-strip: $(STRIP)/9_route.odb
+$(STRIP)/9_route.odb: $(STRIP)/8_global_route.odb flow/detail_route.tcl
+	$(call layout_stage,$(strip_route_env),flow/detail_route.tcl,$(STRIP)/logs/9_route.log)
+$(STRIP)/final.odb: $(STRIP)/9_route.odb flow/eco.tcl
+	$(call layout_stage,$(strip_route_env),flow/eco.tcl,$(STRIP)/logs/10_eco.log)
+gds-strip: $(STRIP)/final.gds
+$(STRIP)/final.gds: $(STRIP)/final.odb flow/gds.tcl
+	$(call layout_stage,$(strip_env),flow/gds.tcl,$(STRIP)/logs/11_gds.log)
+
+# The strip's abstract and timing views for the top, from the routed strip; one session per corner
 abstract-strip: $(STRIP)/abstract/tpg_strip.slow.lib
-$(STRIP)/abstract/tpg_strip.slow.lib: $(STRIP)/6_place.odb flow/tpg_strip/abstract.tcl
+$(STRIP)/abstract/tpg_strip.slow.lib: $(STRIP)/final.odb flow/tpg_strip/abstract.tcl
 	$(call layout_stage,$(strip_env) CORNER=fast,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/7_abstract_fast.log)
 	$(call layout_stage,$(strip_env) CORNER=typ,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/7_abstract_typ.log)
 	$(call layout_stage,$(strip_env) CORNER=slow,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/7_abstract_slow.log)
@@ -126,3 +142,5 @@ clean-strip:
 	rm -rf $(STRIP)
 clean-top:
 	rm -rf $(TOP)
+
+include ci.mk
