@@ -344,15 +344,22 @@ data registers along its pin edge and the multiplier array between them. Signals
 grid has Metal1 rails, TopMetal1 straps over the whole strip, and Metal5 straps across the SRAMs that cross their
 Metal4 supply pins. The strip's supply pins are on TopMetal1.
 
-==============================================  =============================
-Quantity                                        Plan
-==============================================  =============================
-SRAM area, 4 x 416.64 x 191.34 um               318,880 um2
-Standard cells, about 17,000                    about 280,000 um2
-Core at 53%, (cells + macros) / core            about 1,130,000 um2
-Width, 2 x 416.64 + 75 + 2 x 10 um              about 928 um
-Height                                          about 1,220 um
-==============================================  =============================
+The strip's outline follows from its first synthesis at ``N_MUL`` = 13. The width is set by the two macros of a
+row and the gap, and the height by the starting utilization of 53%, counted as cells and macros over the core:
+
+==============================================  =================  =================
+Quantity                                        Plan               Built
+==============================================  =================  =================
+SRAM area, 4 x 416.64 x 191.34 um               318,880 um2        318,880 um2
+Standard-cell area at synthesis                 about 280,000 um2  233,140 um2
+Core at 53%, (cells + macros) / core            about 1,130,000    1,041,550 um2
+Width, 2 x 416.64 + 75 + margins                about 928 um       928.32 um
+Height, core area / width                       about 1,220 um     1,122.66 um
+==============================================  =================  =================
+
+The built width is 2 x 416.64 um of macros, the 75.00 um gap and 10.02 um at each side for the macros' halo
+and the grid. Placement, the clock tree and repair then add cells, so the placed utilization is higher than
+the starting one.
 
 Top
 ~~~
@@ -364,12 +371,19 @@ and the tower sum and framer at the right end above the trigger pins. The ring m
 synchronizers sit at the left end near their pins. The outline is 2.5:1. Signals route up to TopMetal1, and
 TopMetal2 straps across the die carry the chip's power and join the strips' TopMetal1 pins.
 
-==============================================  =============================
-Quantity                                        Plan
-==============================================  =============================
-Width, 4 x 928 + 3 x 40 + 2 x 60 um             about 3,950 um
-Height at 2.5:1                                 about 1,580 um
-Band under the strips                           about 320 um
-==============================================  =============================
+The top's outline follows from the strips:
+
+==============================================  =================  =================
+Quantity                                        Plan               Built
+==============================================  =================  =================
+Width, 4 strips, 3 channels, 2 end regions      about 3,950 um     3,870.72 um
+Channel between strips                          at most 40 um      11.04 um
+End region at each side                         60 um              62.16 um
+Height at 2.5:1                                 about 1,580 um     1,546.02 um
+Band under the strips                           about 320 um       423.36 um
+==============================================  =================  =================
+
+The strips stand on a grid of 9.12 um, which gives channels of 11.04 um. The height
+is the width over 2.5, rounded to whole rows, and the band takes what is left under the strips.
 
 The static IR-drop limit of 3% is shared as 2.0% in the strip and 1.0% at the top, since the drops add.
