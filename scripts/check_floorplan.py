@@ -12,6 +12,10 @@ from pathlib import Path
 SCAN_MASTERS = re.compile(r"^sg13g2_sdf")
 LOCKUP = "sg13g2_dllrq_1"
 CLOCK_GATES = re.compile(r"^sg13g2_(s?lgcp)_")
+# buffers and the delay cells of hold repair, which pass a chain or a read path on from A to X
+PASS_ON = re.compile(r"^sg13g2_(buf_|dlygate)")
+# filler and decap cells of the routed layout, which the utilization leaves out
+PHYSICAL = re.compile(r"^sg13g2_(fill|decap)_")
 STRIP_PIN_ORDER = ["sample_data*", "sample_strobe", "core_clk", "core_rst_n", "ring_clk", "ring_rst_n", "ring_in",
                    "ring_out", "scan_en", "test_mode", "scan_in*", "scan_out*", "energy*", "above_threshold*",
                    "fit_valid", "phase*"]
@@ -116,7 +120,9 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
         if not match:
             continue
-        pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+        # the connections come before the first option, and a routed DEF's wiring follows them
+        connections = match.group(2).split("+")[0]
+        pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         design["nets"][unescape(match.group(1))] = pins
 
     design["blockages"] = [tuple(int(v) for v in box) for box in
@@ -209,8 +215,8 @@ def check_chains(checks, layout, ports, strip_links):
         found = set()
         for cell, pin in layout.loads(net):
             master = design["components"][cell]["master"] if cell != "PIN" else ""
-            if depth < 32 and (master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_")):
-                output = "X" if master.startswith("sg13g2_buf_") else "Y"
+            if depth < 32 and (PASS_ON.match(master) or master.startswith("sg13g2_inv_")):
+                output = "X" if PASS_ON.match(master) else "Y"
                 found |= reached(layout.pin_nets.get((cell, output)), depth + 1, inverted ^ (output == "Y"))
             elif not inverted:
                 found.add((cell, pin))
@@ -288,10 +294,14 @@ def check_chains(checks, layout, ports, strip_links):
         net = design["pins"].get(top_port, {}).get("net")
         joined = net is not None and (inst, pin) in reached(net)
         if not joined and top_port.startswith("scan_out") and net is not None:
+            # back through buffers, delay cells and pairs of inverters to the strip's pin
             source = layout.driver(net)
-            while source and source[0] != "PIN" and design["components"][source[0]]["master"].startswith("sg13g2_buf_"):
+            inverted = False
+            while source and source[0] != "PIN" and (PASS_ON.match(design["components"][source[0]]["master"])
+                                                     or design["components"][source[0]]["master"].startswith("sg13g2_inv_")):
+                inverted ^= design["components"][source[0]]["master"].startswith("sg13g2_inv_")
                 source = layout.driver(layout.pin_nets.get((source[0], "A")))
-            joined = source == (inst, pin)
+            joined = source == (inst, pin) and not inverted
         checks.expect(joined, f"chain {top_port} joins {inst}/{pin}")
 
 
@@ -333,7 +343,8 @@ def main():
         return 2
     macros = {n: c for n, c in components.items() if lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1] > 10000}
     cells = {n: c for n, c in components.items() if n not in macros}
-    cell_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1] for c in cells.values())
+    cell_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1] for c in cells.values()
+                    if not PHYSICAL.match(c["master"]))
     macro_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1] for c in macros.values())
     halo = float(settings.get("macro_halo_um", "0")) * units
     signal_pins = {n: p for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND")}
@@ -426,7 +437,7 @@ def check_strip(checks, layout, settings, macros, cells, pins, cell_area, macro_
                 while pending:
                     for cell, load in layout.loads(pending.pop()):
                         master = layout.design["components"].get(cell, {}).get("master", "")
-                        if master.startswith("sg13g2_buf_"):
+                        if PASS_ON.match(master):
                             pending.append(layout.pin_nets.get((cell, "X")))
                         elif load == "D" and re.match(r"^sg13g2_s?df", master):
                             registers.add(cell)

@@ -1,5 +1,6 @@
 # Fails when a register that drives an SRAM input pin through logic has its asynchronous reset connected.
 # Usage: sta -exit scripts/check_macro_pin_resets.tcl  (with NETLIST, TOP and LIBERTY in the environment)
+# Seen to fail: tests/cases/macro_pin_resets/README.rst
 
 set netlist $::env(NETLIST)
 set top $::env(TOP)
@@ -11,23 +12,10 @@ foreach lib [split $::env(LIBERTY)] {
 read_verilog $netlist
 link_design $top
 
-# a reset pin counts as unused only when a tie-high cell or a constant drives it
+# A reset pin counts as unused only when tie cells hold it at 1. The timer's constant propagation follows
+# the buffers that repair puts on a tie net's fan-out, which a look at the pin's driver would miss.
 proc reset_is_tied {pin} {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    return 0
-  }
-  set net_name [get_full_name $net]
-  if {$net_name in {1'b1 logic1 one}} {
-    return 1
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
-    if {[string match "*tiehi*" [get_property $cell ref_name]]} {
-      return 1
-    }
-  }
-  return 0
+  expr {[sta::pin_sim_logic_value $pin] eq "1"}
 }
 
 set macros [get_cells -hierarchical -filter "ref_name == $macro_master"]

@@ -1,0 +1,183 @@
+# Own checks of both levels, for what the sign-off command does not measure. The Makefile's signoff target
+# runs $(OWN_CHECKS) after the command; CHECK_STAGE=6_place runs them on the placed databases instead.
+include tools/checks_tools.mk
+
+CHECK_STAGE ?= final
+CHECKS := build/checks/$(CHECK_STAGE)
+CHECK_STRIP := build/tpg_strip
+CHECK_TOP := build/tpg_top
+STRIP_VIEWS := $(CHECK_STRIP)/abstract
+CHECK_TECH := $(abspath build/tech)
+# the trees exist from the clock tree stage on
+CHECK_CLOCK_TREE ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(CHECK_STAGE)),0,1)
+
+OWN_CHECKS := check-scan-shift check-reset-x check-flat-timing check-clock-trees check-power-grid \
+              check-tm2-spacing check-macro-pin-resets check-floorplan-final
+
+KIT_MODELS = $(dir $(filter %/sg13g2_stdcell.v,$(TECH_VERILOG)))sg13g2_udp.v $(TECH_VERILOG)
+model_words = $(foreach file,$(KIT_MODELS),--model $(file))
+corner_libs = $(TECH_CELL_LIB_$(1)) $(TECH_MACRO_LIB_$(1))
+upper = $(subst slow,SLOW,$(subst fast,FAST,$(subst typ,TYP,$(1))))
+# $(call part,N,MODE-CORNER...): one word of a run's name
+part = $(word $(1),$(subst -, ,$(2)))
+# the sign-off's names of the corners
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+# Views that the timing and grid checks read: the sign-off's netlist, extracted parasitics and grid analysis
+# of the final layout, or our own from the stage's DEF (CHECK_VIEWS=own), whose parasitics are extracted
+# with one RC for both corners once routed, estimated from placement before, and whose grid analysis
+# takes the timer's default activity
+CHECK_VIEWS ?= $(if $(filter final,$(CHECK_STAGE)),signoff,own)
+ifeq ($(CHECK_VIEWS),signoff)
+timing_netlist = build/signoff/$(1)/layout/final.v
+timing_spef = build/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+power_grid_dir = build/signoff/$(1)/ir
+else
+timing_netlist = $(CHECKS)/$(1)/netlist.v
+timing_spef = $(CHECKS)/$(1)/parasitics.spef
+power_grid_dir = $(CHECKS)/$(1)/power_grid
+endif
+
+# Netlists that the simulations and the reset check read; the bad inputs of tests/cases name their own
+CHECK_NETLIST_tpg_strip ?= $(CHECKS)/tpg_strip/netlist.v
+CHECK_NETLIST_tpg_top ?= $(CHECKS)/tpg_top/netlist.v
+
+.PHONY: own-checks $(OWN_CHECKS) check-scan-shift-strip check-scan-shift-top check-reset-x-strip check-reset-x-top \
+        check-macro-pin-resets-synth check-macro-pin-resets-final check-floorplan-final-strip check-floorplan-final-top
+
+# Every check, and every run of a check, goes to its end whatever the others give, one at a time, since each
+# takes four threads.
+SUBMAKE = $(MAKE) -j1 -k -f $(firstword $(MAKEFILE_LIST))
+own-checks:
+	$(SUBMAKE) $(OWN_CHECKS)
+
+# Netlists and parasitics of the stage's DEFs
+$(CHECKS)/tpg_strip/netlist.v: $(CHECK_STRIP)/$(CHECK_STAGE).def scripts/level_views.tcl
+	mkdir -p $(dir $@)
+	env TECH_DIR=$(CHECK_TECH) DEF=$< NETLIST=$@ SPEF=$(CHECKS)/tpg_strip/parasitics.spef \
+	    openroad -threads 4 -no_splash -exit scripts/level_views.tcl > $(dir $@)views.log 2>&1 || { tail -20 $(dir $@)views.log; exit 1; }
+$(CHECKS)/tpg_top/netlist.v: $(CHECK_TOP)/$(CHECK_STAGE).def $(STRIP_VIEWS)/tpg_strip.lef scripts/level_views.tcl
+	mkdir -p $(dir $@)
+	env TECH_DIR=$(CHECK_TECH) DEF=$< NETLIST=$@ BLOCK_LEFS=$(STRIP_VIEWS)/tpg_strip.lef BLOCK_LIBS=$(STRIP_VIEWS)/tpg_strip.slow.lib \
+	    SPEF=$(CHECKS)/tpg_top/parasitics.spef \
+	    openroad -threads 4 -no_splash -exit scripts/level_views.tcl > $(dir $@)views.log 2>&1 || { tail -20 $(dir $@)views.log; exit 1; }
+$(CHECKS)/tpg_strip/parasitics.spef: $(CHECKS)/tpg_strip/netlist.v
+$(CHECKS)/tpg_top/parasitics.spef: $(CHECKS)/tpg_top/netlist.v
+build/signoff/%/layout/final.v:
+	@echo "FAIL  $@ is missing: the sign-off of that level has not run"; exit 1
+
+# Scan shift through every chain
+check-scan-shift:
+	$(SUBMAKE) check-scan-shift-strip check-scan-shift-top
+check-scan-shift-strip: $(CHECK_NETLIST_tpg_strip)
+	python3 scripts/scan_shift.py prepare --top tpg_strip --netlist $< $(model_words) \
+	    --chains $(CHECK_STRIP)/reports/scan_chains.txt --out $(CHECKS)/scan_shift/tpg_strip
+	$(call gate_simulate,$(CHECKS)/scan_shift/tpg_strip)
+	python3 scripts/scan_shift.py judge --out $(CHECKS)/scan_shift/tpg_strip > $(CHECKS)/scan_shift/tpg_strip.txt; \
+	    status=$$?; cat $(CHECKS)/scan_shift/tpg_strip.txt; exit $$status
+check-scan-shift-top: $(CHECK_NETLIST_tpg_top) $(CHECK_NETLIST_tpg_strip)
+	python3 scripts/scan_shift.py prepare --top tpg_top --netlist $< --netlist $(CHECK_NETLIST_tpg_strip) $(model_words) \
+	    --chains $(CHECK_TOP)/reports/scan_chains.txt --block-chains $(CHECK_STRIP)/reports/scan_chains.txt \
+	    --out $(CHECKS)/scan_shift/tpg_top
+	$(call gate_simulate,$(CHECKS)/scan_shift/tpg_top)
+	python3 scripts/scan_shift.py judge --out $(CHECKS)/scan_shift/tpg_top > $(CHECKS)/scan_shift/tpg_top.txt; \
+	    status=$$?; cat $(CHECKS)/scan_shift/tpg_top.txt; exit $$status
+
+# Control outputs and SRAM enables known after reset, from unknown registers
+check-reset-x:
+	$(SUBMAKE) check-reset-x-strip check-reset-x-top
+check-reset-x-strip: $(CHECK_NETLIST_tpg_strip)
+	python3 scripts/reset_x.py prepare --top tpg_strip --netlist $< $(model_words) --out $(CHECKS)/reset_x/tpg_strip
+	$(call gate_simulate,$(CHECKS)/reset_x/tpg_strip)
+	python3 scripts/reset_x.py judge --out $(CHECKS)/reset_x/tpg_strip > $(CHECKS)/reset_x/tpg_strip.txt; \
+	    status=$$?; cat $(CHECKS)/reset_x/tpg_strip.txt; exit $$status
+check-reset-x-top: $(CHECK_NETLIST_tpg_top) $(CHECK_NETLIST_tpg_strip)
+	python3 scripts/reset_x.py prepare --top tpg_top --netlist $< --netlist $(CHECK_NETLIST_tpg_strip) $(model_words) \
+	    --out $(CHECKS)/reset_x/tpg_top
+	$(call gate_simulate,$(CHECKS)/reset_x/tpg_top)
+	python3 scripts/reset_x.py judge --out $(CHECKS)/reset_x/tpg_top > $(CHECKS)/reset_x/tpg_top.txt; \
+	    status=$$?; cat $(CHECKS)/reset_x/tpg_top.txt; exit $$status
+
+# Flat timing of the top with the strips' netlists, both modes at the slow and fast corners
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner)))
+.PHONY: $(FLAT_RUNS)
+check-flat-timing:
+	$(SUBMAKE) $(FLAT_RUNS)
+flat-timing-%: mode = $(call part,1,$*)
+flat-timing-%: corner = $(call part,2,$*)
+flat-timing-%: run = $(CHECKS)/flat_timing/$(mode)_$(corner)
+$(FLAT_RUNS): flat-timing-%: $(call timing_netlist,tpg_top) $(call timing_netlist,tpg_strip)
+	mkdir -p $(CHECKS)/flat_timing
+	env TOP_NETLIST=$(call timing_netlist,tpg_top) STRIP_NETLIST=$(call timing_netlist,tpg_strip) \
+	    TOP_SPEF=$(call timing_spef,tpg_top,$(corner)) STRIP_SPEF=$(call timing_spef,tpg_strip,$(corner)) \
+	    LIBERTY="$(call corner_libs,$(call upper,$(corner)))" SDC=constraints/tpg_top.$(mode).sdc MODE=$(mode) \
+	    CORNER=$(corner) REPORT=$(run).txt CLOCK_TREE=$(CHECK_CLOCK_TREE) \
+	    sta -threads 4 -no_splash -exit scripts/flat_timing.tcl > $(run).log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(run).log || tail -5 $(run).log; exit $$status
+
+# Clock trees of each level: insertion delay, skew and slew, in both modes at every corner
+CLOCK_RUNS := $(foreach level,tpg_strip tpg_top,$(foreach mode,func shift,$(foreach corner,slow typ fast,clock-tree-$(level)-$(mode)-$(corner))))
+.PHONY: $(CLOCK_RUNS)
+check-clock-trees:
+	$(SUBMAKE) $(CLOCK_RUNS)
+clock-tree-%: level = $(call part,1,$*)
+clock-tree-%: mode = $(call part,2,$*)
+clock-tree-%: corner = $(call part,3,$*)
+clock-tree-%: run = $(CHECKS)/clock_trees/$(level)_$(mode)_$(corner)
+$(CLOCK_RUNS): clock-tree-%: $(call timing_netlist,tpg_top) $(call timing_netlist,tpg_strip)
+	mkdir -p $(CHECKS)/clock_trees
+	env NETLIST=$(call timing_netlist,$(level)) TOP=$(level) SPEF=$(call timing_spef,$(level),$(corner)) \
+	    LIBERTY="$(call corner_libs,$(call upper,$(corner))) $(if $(filter tpg_top,$(level)),$(STRIP_VIEWS)/tpg_strip.$(corner).lib)" \
+	    SDC=constraints/$(level).$(mode).sdc MODE=$(mode) CORNER=$(corner) CLOCK_TREE=$(CHECK_CLOCK_TREE) REPORT=$(run).txt \
+	    sta -threads 4 -no_splash -exit scripts/clock_tree.tcl > $(run).log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|N/A)" $(run).log || tail -5 $(run).log; exit $$status
+
+# Static drop of both levels together, and the grids' current density
+ifeq ($(CHECK_VIEWS),own)
+$(CHECKS)/tpg_strip/power_grid/VDD.current.csv: $(CHECK_STRIP)/$(CHECK_STAGE).def scripts/power_grid.tcl
+	mkdir -p $(dir $@)
+	env TECH_DIR=$(CHECK_TECH) DEF=$< SDC=constraints/tpg_strip.func.sdc OUT=$(dir $@) \
+	    openroad -threads 4 -no_splash -exit scripts/power_grid.tcl > $(dir $@)power_grid.log 2>&1 || { tail -20 $(dir $@)power_grid.log; exit 1; }
+$(CHECKS)/tpg_top/power_grid/VDD.current.csv: $(CHECK_TOP)/$(CHECK_STAGE).def $(CHECKS)/tpg_strip/power_grid/VDD.current.csv scripts/power_grid.tcl
+	mkdir -p $(dir $@)
+	strip_watts=$$(awk '$$1 == "Total" { print $$5 }' $(CHECKS)/tpg_strip/power_grid/power.txt); \
+	env TECH_DIR=$(CHECK_TECH) DEF=$< SDC=constraints/tpg_top.func.sdc OUT=$(dir $@) BLOCK_LEFS=$(STRIP_VIEWS)/tpg_strip.lef \
+	    BLOCK_LIBS=$(STRIP_VIEWS)/tpg_strip.typ.lib BLOCK_POWER=tpg_strip:$$strip_watts \
+	    openroad -threads 4 -no_splash -exit scripts/power_grid.tcl > $(dir $@)power_grid.log 2>&1 || { tail -20 $(dir $@)power_grid.log; exit 1; }
+check-power-grid: $(CHECKS)/tpg_strip/power_grid/VDD.current.csv $(CHECKS)/tpg_top/power_grid/VDD.current.csv
+endif
+check-power-grid:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_power_grid.py --supply 1.2 --limit-pct 3.0 \
+	    --level tpg_strip $(call power_grid_dir,tpg_strip) $(CHECK_STRIP)/$(CHECK_STAGE).def \
+	    --level tpg_top $(call power_grid_dir,tpg_top) $(CHECK_TOP)/$(CHECK_STAGE).def \
+	    --tech-lef $(TECH_TECH_LEF) $(foreach lef,$(TECH_CELL_LEF) $(TECH_MACRO_LEF) $(STRIP_VIEWS)/tpg_strip.lef,--lef $(lef)) \
+	    > $(CHECKS)/power_grid.txt; status=$$?; cat $(CHECKS)/power_grid.txt; exit $$status
+
+# TopMetal2 wide-line spacing on the layouts: the GDS once it exists, the DEF before
+check-tm2-spacing:
+	mkdir -p $(CHECKS)
+	status=0; for level in tpg_strip tpg_top; do \
+	    layout=build/$$level/$(CHECK_STAGE).$(if $(filter final,$(CHECK_STAGE)),gds,def); \
+	    python3 scripts/check_tm2_spacing.py $$layout --map $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	        $(foreach lef,$(TECH_TECH_LEF) $(TECH_CELL_LEF) $(TECH_MACRO_LEF) $(STRIP_VIEWS)/tpg_strip.lef,--lef $(lef)) \
+	        --report $(CHECKS)/tm2_spacing_$$level.lyrdb 2> $(CHECKS)/tm2_spacing_$$level.log || status=1; \
+	done; exit $$status
+
+# No register on an SRAM pin's fan-in with an asynchronous reset, in the synthesized and the final strip
+check-macro-pin-resets:
+	$(SUBMAKE) check-macro-pin-resets-synth check-macro-pin-resets-final
+check-macro-pin-resets-synth: $(CHECK_STRIP)/synth/tpg_strip.v
+	env NETLIST=$< TOP=tpg_strip LIBERTY="$(call corner_libs,SLOW)" sta -threads 4 -no_splash -exit scripts/check_macro_pin_resets.tcl
+check-macro-pin-resets-final: $(CHECK_NETLIST_tpg_strip)
+	env NETLIST=$< TOP=tpg_strip LIBERTY="$(call corner_libs,SLOW)" sta -threads 4 -no_splash -exit scripts/check_macro_pin_resets.tcl
+
+# The floorplan and scan targets of the CI check, held again on the stage's DEF
+check-floorplan-final:
+	$(SUBMAKE) check-floorplan-final-strip check-floorplan-final-top
+check-floorplan-final-strip:
+	python3 scripts/check_floorplan.py --level tpg_strip --results $(CHECK_STRIP) --def $(CHECK_STRIP)/$(CHECK_STAGE).def
+check-floorplan-final-top:
+	python3 scripts/check_floorplan.py --level tpg_top --results $(CHECK_TOP) --def $(CHECK_TOP)/$(CHECK_STAGE).def
