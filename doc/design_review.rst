@@ -34,24 +34,24 @@ of the top-level testbench (see the testbench section of the README).
      - serious
      - The holding registers have no reset and load only while request and acknowledge are both low. The core
        copies them on the edge at which its synchronized request rises.
-     - ``test=reset_sweep``: a ring reset in each core cycle of a coefficient write and of a pedestal write, then
-       the bank and the copies checked for whole old or whole new values.
+     - ``test=ring_reset_sweep``: a ring reset of minimum length at offsets across a pedestal write and a
+       coefficient write, each judged through the words as whole old or whole new.
    * - R3
      - A core reset alone cleared the core copies of pedestals, thresholds and the spike fraction while the ring
        side still held them, so every channel reported wrong energies and the ring could not tell.
      - serious
      - A core-reset flag crosses back to the ring side and makes every node send all its registers again. The
        sticky status bit CORE_RESET_SEEN records the core reset.
-     - ``test=resets``: a core reset in each phase of an open transfer, then every core copy checked against the
-       ring value through the words, and CORE_RESET_SEEN read back.
+     - ``test=core_reset_sweep``: a core reset of minimum length every 8 core cycles through a transfer, then
+       every core copy checked through the words and CORE_RESET_SEEN read back; ``test=core_reset``.
    * - R4
      - An asynchronous reset assertion cleared the registers that drive ``A_MEN``, ``A_WEN`` and ``A_ADDR``
        between clock edges, inside the macro's setup and hold windows, in about 6% of random reset times.
      - serious
      - Registers that drive macro pins have no asynchronous reset. A core reset whose assertion also passes two
        flops clears them on a clock edge.
-     - The project's check of macro-pin registers on the synthesized netlist, seen to fail once on a netlist that
-       breaks the rule.
+     - ``make check-macro-pin-resets`` on the synthesized and the final strip netlist, seen to fail on a netlist
+       in which one phase register's reset is connected.
    * - R5
      - The spike filter summed neighbours that the strips had already zeroed below threshold. A crystal of 100
        with neighbours of 5 and 1 against a threshold of 8 saw a neighbour sum of 0 and was zeroed as a spike.
@@ -65,12 +65,12 @@ of the top-level testbench (see the testbench section of the README).
        threshold kept its energy but lost its measured phase.
      - minor
      - One comparison (E greater than the threshold) gives the ``above_threshold`` bit and the forced bin.
-     - ``test=arith``: energies equal to the threshold and one above it.
+     - ``test=arithmetic``: energies equal to the threshold and one above it.
    * - R7
      - A six-step divider for the phase bin needs about 10.2 ns at the slow corner against 8.333 ns.
      - minor
      - The phase estimator normalises and uses a reciprocal table; there is no divider.
-     - Slow-corner setup at placement.
+     - Slow-corner setup at placement and at sign-off.
    * - R8
      - A 60 um I/O gap gave 250 Metal2 and Metal4 tracks for about 150 strip pins and their 211 um corridor; at
        two-track pin spacing only 124 fit.
@@ -86,8 +86,9 @@ of the top-level testbench (see the testbench section of the README).
      - Already handled by R4's fix: the registers that reach a macro pin, and the registers that feed them, take
        a reset whose assertion and release both pass two ``core_clk`` flops, so every pin moves only on an edge
        and a write that was copied before the reset is repeated whole after it.
-     - The macro-pin register check (R4) and ``test=reset_sweep`` (a core reset in each cycle of a coefficient
-       write, bank contents checked afterwards).
+     - The macro-pin register check (R4). A simulation cannot show an asynchronous assertion between edges, so
+       the structure of the netlist is what is checked; ``test=core_reset_sweep`` and ``test=ring_reset_sweep``
+       check that writes cut by a reset land whole.
    * - R10
      - ``trigger_valid`` did not say where a 96-bit word begins. High in every beat, it stays high for ever once
        words flow, and a serializer that leaves its reset late cannot find beat 0.
@@ -101,5 +102,5 @@ of the top-level testbench (see the testbench section of the README).
      - serious
      - ``bcr`` in a sample's strobe cycle or in one of the two cycles before it marks that sample (interface,
        section Where requests meet).
-     - ``test=bcr``: a pulse in each of the three cycles relative to the strobe, and two pulses that mark one
-       sample.
+     - ``test=workload``: a pulse in each of the three cycles relative to the strobe, and two pulses that mark
+       one sample; ``test=config`` and ``test=core_reset`` (a pulse in cycles 0, 1 and 2 after a reset).
