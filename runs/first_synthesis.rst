@@ -27,3 +27,14 @@ The strip's configuration node (about 1,300 cells) is included in every row.
 How the counts were made: a copy of ``rtl/`` per value under the build folder, the package's ``N_MUL`` edited
 there, and ``tools/synth.tcl`` run on ``tpg_strip`` with ``constraints/tpg_strip.func.sdc``. Nothing of that copy
 is kept.
+
+The top
+-------
+
+The top's own logic, with the strips as hardened blocks read from their placed views, came to 13,927 logic cells
+(379 buffers, 2 ties, 1,092 registers, 178,352 um2) from ``make synth-top`` at commit fde6577, against the plan's
+estimate of about 10,000. A synthesis of the top with its hierarchy kept put about 11,100 cells in the spike
+filter: each of the 16 crystals compares 256 times its neighbour sum with the product of the 8-bit fraction and
+its 12-bit energy, which is about 440 cells a crystal, and the neighbour sums take about 3,000 more. The adder
+tree took about 2,200, the framer about 220 and the ring master and the top's node about 350. The count is well
+inside the sign-off's bound of 1.5 times the locked 20,000.
