@@ -14,9 +14,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Testbench on the RTL and its mutants; the strip is tested where it stands in the top
+# Testbench on the RTL, its coverage and its mutants; the strip is tested where it stands in the top
 ci-function-top:
-	signoff run signoff/tpg_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
+	signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 
 ci-function-strip:
 	signoff run signoff/tpg_strip.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_strip
