@@ -9,6 +9,7 @@ STRIP := build/tpg_strip
 TOP := build/tpg_top
 
 .PHONY: all tech synth-strip synth-top floorplan-strip place-strip floorplan-top place-top \
+        cts-strip route-strip final-strip gds-strip cts-top route-top final-top gds-top \
         abstract-strip check-withdrawn check-floorplan-strip check-floorplan-top equivalence-strip ci-flow clean-strip clean-top
 .DELETE_ON_ERROR:
 
@@ -59,7 +60,7 @@ $(STRIP)/6_place.odb: $(STRIP)/5_scan_stitch.odb flow/place.tcl
 	$(call layout_stage,$(strip_env),flow/place.tcl,$(STRIP)/logs/6_place.log)
 
 # Clock trees and repair at both corners, routing, fill and the final database
-strip_route_env = $(strip_env) CORNERS="slow fast" CTS_MAX_SKEW=0.15 HOLD_MARGIN=0.1
+strip_route_env = $(strip_env) SHIFT_SDC_FILE=constraints/tpg_strip.shift.sdc CORNERS="slow fast" CTS_MAX_SKEW=0.15 HOLD_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 GRT_METAL2=0.5 GRT_METAL3=0.4 GRT_UPPER=0.15
 cts-strip: $(STRIP)/7_cts.odb
 $(STRIP)/7_cts.odb: $(STRIP)/6_place.odb flow/cts.tcl
 	$(call layout_stage,$(strip_route_env),flow/cts.tcl,$(STRIP)/logs/7_cts.log)
@@ -68,8 +69,11 @@ $(STRIP)/8_global_route.odb: $(STRIP)/7_cts.odb flow/global_route.tcl
 route-strip: $(STRIP)/9_route.odb
 $(STRIP)/9_route.odb: $(STRIP)/8_global_route.odb flow/detail_route.tcl
 	$(call layout_stage,$(strip_route_env),flow/detail_route.tcl,$(STRIP)/logs/9_route.log)
-$(STRIP)/final.odb: $(STRIP)/9_route.odb flow/eco.tcl
+$(STRIP)/10_eco.odb: $(STRIP)/9_route.odb flow/eco.tcl
 	$(call layout_stage,$(strip_route_env),flow/eco.tcl,$(STRIP)/logs/10_eco.log)
+final-strip: $(STRIP)/final.odb
+$(STRIP)/final.odb: $(STRIP)/10_eco.odb flow/final.tcl
+	$(call layout_stage,$(strip_route_env),flow/final.tcl,$(STRIP)/logs/10_final.log)
 gds-strip: $(STRIP)/final.gds
 $(STRIP)/final.gds: $(STRIP)/final.odb flow/gds.tcl
 	$(call layout_stage,$(strip_env),flow/gds.tcl,$(STRIP)/logs/11_gds.log)
@@ -77,9 +81,9 @@ $(STRIP)/final.gds: $(STRIP)/final.odb flow/gds.tcl
 # The strip's abstract and timing views for the top, from the routed strip; one session per corner
 abstract-strip: $(STRIP)/abstract/tpg_strip.slow.lib
 $(STRIP)/abstract/tpg_strip.slow.lib: $(STRIP)/final.odb flow/tpg_strip/abstract.tcl
-	$(call layout_stage,$(strip_env) CORNER=fast,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/7_abstract_fast.log)
-	$(call layout_stage,$(strip_env) CORNER=typ,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/7_abstract_typ.log)
-	$(call layout_stage,$(strip_env) CORNER=slow,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/7_abstract_slow.log)
+	$(call layout_stage,$(strip_env) CORNER=fast,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/12_abstract_fast.log)
+	$(call layout_stage,$(strip_env) CORNER=typ,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/12_abstract_typ.log)
+	$(call layout_stage,$(strip_env) CORNER=slow,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/12_abstract_slow.log)
 
 # Top layout with the four strips from their abstract
 top_env = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(TOP) SDC_FILE=constraints/tpg_top.func.sdc \
@@ -102,6 +106,25 @@ place-top: $(TOP)/6_place.odb
 $(TOP)/6_place.odb: $(TOP)/5_scan_stitch.odb flow/place.tcl
 	$(call layout_stage,$(top_env),flow/place.tcl,$(TOP)/logs/6_place.log)
 
+# The top's trees reach the strips' clock pins early by the insertion delay of their timing views.
+top_route_env = $(top_env) SHIFT_SDC_FILE=constraints/tpg_top.shift.sdc CORNERS="slow fast" CTS_MAX_SKEW=0.15 HOLD_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 GRT_METAL2=0.2 GRT_METAL3=0.35 GRT_UPPER=0.1
+cts-top: $(TOP)/7_cts.odb
+$(TOP)/7_cts.odb: $(TOP)/6_place.odb flow/cts.tcl
+	$(call layout_stage,$(top_route_env),flow/cts.tcl,$(TOP)/logs/7_cts.log)
+$(TOP)/8_global_route.odb: $(TOP)/7_cts.odb flow/global_route.tcl
+	$(call layout_stage,$(top_route_env),flow/global_route.tcl,$(TOP)/logs/8_global_route.log)
+route-top: $(TOP)/9_route.odb
+$(TOP)/9_route.odb: $(TOP)/8_global_route.odb flow/detail_route.tcl
+	$(call layout_stage,$(top_route_env),flow/detail_route.tcl,$(TOP)/logs/9_route.log)
+$(TOP)/10_eco.odb: $(TOP)/9_route.odb flow/eco.tcl
+	$(call layout_stage,$(top_route_env),flow/eco.tcl,$(TOP)/logs/10_eco.log)
+final-top: $(TOP)/final.odb
+$(TOP)/final.odb: $(TOP)/10_eco.odb flow/final.tcl
+	$(call layout_stage,$(top_route_env),flow/final.tcl,$(TOP)/logs/10_final.log)
+gds-top: $(TOP)/final.gds
+$(TOP)/final.gds: $(TOP)/final.odb $(STRIP)/final.gds flow/gds.tcl
+	$(call layout_stage,$(top_env),flow/gds.tcl,$(TOP)/logs/11_gds.log)
+
 # Checks of the flow
 check-withdrawn: build/tech/tech.tcl
 	python3 scripts/check_withdrawn.py build/tech/*.list build/tech/tech.mk build/tech/tech.tcl \
@@ -121,10 +144,10 @@ check-floorplan-top: $(TOP)/6_place.odb
 
 # Equivalence of the stitched strip netlist with the RTL, in functional mode
 equivalence-strip: $(STRIP)/equivalence/proved
-$(STRIP)/equivalence/proved: $(STRIP)/5_scan_stitch.odb flow/write_netlist.tcl tools/eqcheck_job.yaml $(RTL_FILES)
+$(STRIP)/equivalence/proved: $(STRIP)/5_scan_stitch.odb flow/write_netlist.tcl tools/equivalence_job.yaml $(RTL_FILES)
 	rm -rf $(STRIP)/equivalence
 	mkdir -p $(STRIP)/equivalence/net $(STRIP)/equivalence/ref
-	$(call layout_stage,$(strip_env) STAGE=5_scan_stitch NETLIST_OUT=$(STRIP)/equivalence/net/tpg_strip.v,flow/write_netlist.tcl,$(STRIP)/logs/eqcheck_netlist.log)
+	$(call layout_stage,$(strip_env) STAGE=5_scan_stitch NETLIST_OUT=$(STRIP)/equivalence/net/tpg_strip.v,flow/write_netlist.tcl,$(STRIP)/logs/equivalence_netlist.log)
 	$(call reference,tpg_strip,$(STRIP)/equivalence/ref/tpg_strip.v,$(RTL_FILES))
 	cp -r $(STRIP)/synth/stages $(STRIP)/equivalence/stages
 	$(call equivalence_job,$(STRIP)/equivalence,tpg_strip,'core_clk'$(comma) 'ring_clk')
@@ -144,3 +167,36 @@ clean-top:
 	rm -rf $(TOP)
 
 include ci.mk
+include scripts/checks.mk
+
+# Sign-off: every level rebuilt to GDS, the sign-off of the strip and then of the top, each a whole run,
+# then the project's own checks. OWN_CHECKS names the make targets of those checks; every one runs, and
+# the target fails if any run or check failed.
+OWN_CHECKS ?=
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff layouts
+layouts:
+	$(MAKE) gds-strip
+	$(MAKE) abstract-strip
+	$(MAKE) gds-top
+
+signoff: layouts
+	@failed=""; \
+	signoff run signoff/tpg_strip.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_strip || failed="$$failed tpg_strip"; \
+	signoff run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_top || failed="$$failed tpg_top"; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and own check passed"
+
+# Pictures of the routed levels for the run records: make pictures RUN=name
+RUN ?= latest
+.PHONY: pictures
+pictures:
+	env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl DEF=$(STRIP)/final.def IMAGE=runs/pictures/tpg_strip_$(RUN).jpg \
+	    openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(STRIP)/logs/picture.log 2>&1
+	env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl DEF=$(TOP)/final.def IMAGE=runs/pictures/tpg_top_$(RUN).jpg \
+	    EXTRA_LEF=$(STRIP)/abstract/tpg_strip.lef openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
+	ls -l runs/pictures/tpg_strip_$(RUN).jpg runs/pictures/tpg_top_$(RUN).jpg

@@ -1,0 +1,34 @@
+Layout runs
+===========
+
+Each run below took both levels, or one, from the placed database to the stage named, with the flow of
+that time. Timing is the sign-off's, at the slow corner for setup and the worst of all corners and modes
+for hold, where the sign-off ran; figures marked (flow) are the router's own extraction in the ECO or
+final stage. The top is timed by the strip's Liberty views, so its figures are estimates for the paths
+that cross into a strip. Cell area leaves out fill. Overflow is the global route's, in tracks over the
+adjusted capacity. DRC count is the router's markers after detailed routing, and the kit's deck where it
+ran.
+
+=============  =====  ================  ===========  =======  ============  ========  ===============  ==========
+Run            Level  Stage reached     WNS (ns)     TNS      Hold WNS      Overflow  DRC count        Cell area
+=============  =====  ================  ===========  =======  ============  ========  ===============  ==========
+strip_route1   strip  GDS               +0.878       0        +0.037        0         0 (router)       n/r
+strip_route2   strip  GDS               +0.818       0        +0.031        0         0 (router)       279,942
+top_route1     top    detailed route    n/r          n/r      n/r           83, 0     1,742 (router)   n/r
+top_route2     top    GDS               +0.480       0        -0.125        0         0 (router)       221,115
+strip_route3   strip  GDS, signoff1     +0.827       0        +0.082        0         0 router, 0 deck  281,036  
+top_route3     top    GDS               +0.177 flow  0        +0.136 flow   0         0 (router)       see below
+=============  =====  ================  ===========  =======  ============  ========  ===============  ==========
+
+n/r: not recorded by that run. top_route1 reached global routing with 83 tracks of overflow and, after
+the change of guides and layer adjustments, routed globally with none, then failed detailed routing.
+
+Records of the runs that decided something:
+
+- ``strip_route1.rst``: a port that lost its own buffer in the repairs; layer adjustments of the strip.
+- ``top_route1.rst``: strip guides that pushed the top's logic to their edges; pins inside the abstract's
+  obstruction.
+- ``top_route2.rst``: hold of the clock crossings in scan shift; repair mode by mode.
+- ``signoff1.rst``: the first whole sign-off runs of both levels.
+
+Pictures of the routed levels are in ``pictures/``, named by the run that made them.
