@@ -36,7 +36,7 @@ Each figure names the run that made it (records in `runs/`) and the commit whose
 | Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | strip signals on Metal2 to Metal5 | strip signoff1; 1df60e5 |
 | Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 546 and 545 at the top; every chain flushed | own check, 1df60e5 |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches | lead_coverage; 6cc52fb |
-| Mutants | 26 of 30 and 14 of 20 | passed, 6 survivors | lead_mutants; 6cc52fb |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (seed 1), 26 and 17 (seed 2) | mutants1; bench of 1b53346 |
 
 
 ## Status
@@ -65,7 +65,8 @@ What is open (see `signoff/pending` and `runs/`):
 - Static IR drop and current density rest on the project's own grid analysis with default activity (estimates);
   the sign-off's IR check has not yet run with the workload.
 - RTL freeze is not declared yet.
-- Six mutants survive the sign-off's draw; better tests for them are in progress.
+- Mutants: the bars are met in two draws, but three survivors of the first draw change nothing at the ports and
+  seven of the second have not been analysed yet (`runs/mutants1.rst`).
 
 
 ## Building and testing
