@@ -290,6 +290,19 @@ word per crossing.
 
 Clocks, resets and crossings
 ----------------------------
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the requirement's: the sample bus arrives 3.3 ns and ``bcr`` 4.2 ns after the clock, the
+trigger bus must leave 3.75 ns before the next edge, and the ring ports get half the ring period. The strip's
+budgets follow from the top's wires. The sample path runs from the top's pin across the band to the strip's pin
+and into the strip's input register in one cycle. Of the 8.333 ns, 3.3 ns lie outside the die and about 2.0 ns
+in the top's buffered wire (about 0.45 mm across the band for the bits under their own strip), so the strip's
+sample inputs are constrained at 5.3 ns, which leaves about 3.0 ns from the pin to the input register. The
+strip's registered outputs get 5.0 ns outside, for the top's wire to its input register in the band under the
+strip, and keep 3.3 ns for clock to output and the wire to the pin. The scan ports of a strip get half the core
+period plus 2.0 ns, since the top's scan pins sit on its left edge up to 3.5 mm away.
+
 
 ``core_clk`` (120 MHz) clocks the fit, the top logic and the core side of every ring node. ``ring_clk``
 (10 MHz, asynchronous) clocks the ring and the ring side of every node. In scan shift both run at 25 MHz. Each
