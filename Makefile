@@ -60,7 +60,8 @@ $(STRIP)/6_place.odb: $(STRIP)/5_scan_stitch.odb flow/place.tcl
 	$(call layout_stage,$(strip_env),flow/place.tcl,$(STRIP)/logs/6_place.log)
 
 # Clock trees and repair at both corners, routing, fill and the final database
-strip_route_env = $(strip_env) SHIFT_SDC_FILE=constraints/tpg_strip.shift.sdc CORNERS="slow fast" CTS_MAX_SKEW=0.15 HOLD_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 GRT_METAL2=0.5 GRT_METAL3=0.4 GRT_UPPER=0.15
+strip_route_env = $(strip_env) SHIFT_SDC_FILE=constraints/tpg_strip.shift.sdc CORNERS="slow fast" CTS_MAX_SKEW=0.15 \
+                  SETUP_MARGIN=0.05 GRT_SETUP_MARGIN=0.0 HOLD_MARGIN=0.1 ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.05 GRT_METAL2=0.5 GRT_METAL3=0.4 GRT_UPPER=0.15
 cts-strip: $(STRIP)/7_cts.odb
 $(STRIP)/7_cts.odb: $(STRIP)/6_place.odb flow/cts.tcl
 	$(call layout_stage,$(strip_route_env),flow/cts.tcl,$(STRIP)/logs/7_cts.log)
@@ -107,7 +108,8 @@ $(TOP)/6_place.odb: $(TOP)/5_scan_stitch.odb flow/place.tcl
 	$(call layout_stage,$(top_env),flow/place.tcl,$(TOP)/logs/6_place.log)
 
 # The top's trees reach the strips' clock pins early by the insertion delay of their timing views.
-top_route_env = $(top_env) SHIFT_SDC_FILE=constraints/tpg_top.shift.sdc CORNERS="slow fast" CTS_MAX_SKEW=0.15 HOLD_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 GRT_METAL2=0.2 GRT_METAL3=0.35 GRT_UPPER=0.1
+top_route_env = $(top_env) SHIFT_SDC_FILE=constraints/tpg_top.shift.sdc CORNERS="slow fast" CTS_MAX_SKEW=0.15 \
+                SETUP_MARGIN=0.2 GRT_SETUP_MARGIN=0.2 HOLD_MARGIN=0.1 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.05 REPAIR_MAX_SLEW=0.6 GRT_METAL2=0.2 GRT_METAL3=0.35 GRT_UPPER=0.1
 cts-top: $(TOP)/7_cts.odb
 $(TOP)/7_cts.odb: $(TOP)/6_place.odb flow/cts.tcl
 	$(call layout_stage,$(top_route_env),flow/cts.tcl,$(TOP)/logs/7_cts.log)

@@ -16,8 +16,9 @@ strip_route1   strip  GDS               +0.878       0        +0.037        0   
 strip_route2   strip  GDS               +0.818       0        +0.031        0         0 (router)       279,942
 top_route1     top    detailed route    n/r          n/r      n/r           83, 0     1,742 (router)   n/r
 top_route2     top    GDS               +0.480       0        -0.125        0         0 (router)       221,115
-strip_route3   strip  GDS, signoff1     +0.827       0        +0.082        0         0 router, 0 deck  281,036  
-top_route3     top    GDS               +0.177 flow  0        +0.136 flow   0         0 (router)       see below
+strip_route3   strip  GDS, signoff1     +0.827       0        +0.082        0         0 router, 0 deck  281,036
+top_route3     top    GDS, signoff1     -0.168       -0.438   n/r           0         0 (router)       n/r
+top_route4     top    GDS, signoff2     +0.496       0        +0.016        0         0 (router)       236,286
 =============  =====  ================  ===========  =======  ============  ========  ===============  ==========
 
 n/r: not recorded by that run. top_route1 reached global routing with 83 tracks of overflow and, after
@@ -29,6 +30,7 @@ Records of the runs that decided something:
 - ``top_route1.rst``: strip guides that pushed the top's logic to their edges; pins inside the abstract's
   obstruction.
 - ``top_route2.rst``: hold of the clock crossings in scan shift; repair mode by mode.
+- ``top_route3.rst``: an antenna at a strip pin and a setup miss seen only by the sign-off.
 - ``signoff1.rst``: the first whole sign-off runs of both levels.
 
 Pictures of the routed levels are in ``pictures/``, named by the run that made them.

@@ -45,4 +45,14 @@ What failed, and why, as the report gives it:
 Top
 ---
 
-See below once the top's run has ended.
+The top's run on top_route3 was stopped after 45 minutes, once the bench and the checks of the layout
+had reported, because two of those failed and the layout had to change (``top_route3.rst``)::
+
+    PASS  lock  design  size  structure  placement  equiv  parasitics  electrical  grid  corners
+          constrained  clocks  exceptions  sdc  bench  macros
+    FAIL  crossings    1 of 2 items passed
+    FAIL  antenna      0 of 1 items passed
+    FAIL  slack        44 of 45 items passed
+
+Gate simulation, power, IR drop, DRC, LVS and the check of the levels did not run in it. The whole run on
+top_route4 is ``signoff2``.
