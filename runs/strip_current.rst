@@ -28,8 +28,10 @@ static IR drop                         not run              0.027% (0.32 mV)
 
 The power of this run (16.9 mW) was averaged over the whole workload run, most of which loads the
 configuration, because the configuration did not yet name the workload's window. It now takes the window
-between the figures ``workload_start_ns`` and ``workload_end_ns`` that the run prints. The drop is fed at the
-strip's TopMetal1 pins, as the top's grid joins them; its limit is 2.0%.
+between the figures ``workload_start_ns`` and ``workload_end_ns`` that the run prints, and a third run
+(``--only power,ir``) gave 22.9 mW over that window and passed the IR check again; its drop figure was not kept,
+since that run's folder was removed with its clone. The drop is fed at the strip's TopMetal1 pins, as the top's
+grid joins them; its limit is 2.0%.
 
 Not run on this strip yet: the gate simulations, the RTL check, the bench, coverage and mutants (which judge the
 RTL and pass there, see mutants1), and the record.
