@@ -32,7 +32,7 @@ Each figure names the run that made it (records in `runs/`) and the commit whose
 | Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.027% (sign-off, activity of the whole bench run); strip plus top 0.26% on VDD, 0.22% on VSS, estimate (own grid analysis, default activity) | strip_current (fd1ac22); own check, 1df60e5 |
 | Grid current density | DC limits of the technology LEF | worst Metal1 at 33% of its limit, estimate | own check, 1df60e5 |
 | TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide, over 50 um | no line over 5 um (straps 4.8 um) | own check, 1df60e5 |
-| DRC and LVS | clean, no waiver | strip: DRC 0 markers, LVS clean; top: not yet run | strip_current (fd1ac22) |
+| DRC and LVS | clean, no waiver | strip: DRC 0 markers, LVS clean; top: not yet reported | strip_current (fd1ac22) |
 | Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | strip signals on Metal2 to Metal5, routing check passes at both levels | strip_current; top_route4 |
 | Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 546 and 545 at the top; every chain flushed | own check, 1df60e5 |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches | lead_coverage; 6cc52fb |
@@ -59,8 +59,10 @@ What is open (see `signoff/pending` and `runs/`):
 - The design is not signed off. The strip's only whole sign-off run (signoff1) was on a layout built from the
   RTL of commit 1df60e5, before the phase estimator's fix (6cc52fb) and before the testbench's final form, so
   its bench, gate simulation, coverage, mutant, power and IR checks failed on the testbench's closing line and
-  on that fault. On the current RTL the strip still lacks the gate simulations and the RTL check, and the top
-  lacks a whole run (its DRC, LVS, gate simulations and IR have not run on any build). Both levels then need
+  on that fault. On the current RTL the strip still lacks the gate simulations and the RTL check. The top's
+  whole run on top_route4 (signoff2, with strips of 1df60e5) passed every check that reported before the
+  session stopped, bench, coverage and gate simulation among them; its mutants, RTL check, routing, power,
+  IR, DRC and LVS had not reported. Both levels then need
   `--record`, and the top's levels check needs the strip's passing run on the same GDS.
 - Flat timing missed by 0.527 ns on the core reset's path across the band; the constraints now bound that
   asynchronous path by two core periods, which has not been run yet.
