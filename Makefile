@@ -183,14 +183,16 @@ layouts:
 	$(MAKE) abstract-strip
 	$(MAKE) gds-top
 
+# The sign-off runs stand on a line of their own, without $(MAKE), so that make -n prints them and runs
+# nothing.
 signoff: layouts
-	@failed=""; \
-	signoff run signoff/tpg_strip.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_strip || failed="$$failed tpg_strip"; \
-	signoff run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_top || failed="$$failed tpg_top"; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@mkdir -p build/signoff; rm -f build/signoff/failed.txt; \
+	signoff run signoff/tpg_strip.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_strip || echo tpg_strip >> build/signoff/failed.txt; \
+	signoff run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_top || echo tpg_top >> build/signoff/failed.txt
+	@for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || echo $$check >> build/signoff/failed.txt; \
+	done
+	@if [ -s build/signoff/failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff/failed.txt)"; exit 1; fi; \
 	echo "signoff: every level and own check passed"
 
 # Pictures of the routed levels for the run records: make pictures RUN=name
