@@ -16,9 +16,9 @@ strip_route1   strip  GDS               +0.878       0        +0.037        0   
 strip_route2   strip  GDS               +0.818       0        +0.031        0         0 (router)       279,942
 top_route1     top    detailed route    n/r          n/r      n/r           83, 0     1,742 (router)   n/r
 top_route2     top    GDS               +0.480       0        -0.125        0         0 (router)       221,115
-strip_route3   strip  GDS, signoff1     +0.827       0        +0.082        0         0 router, 0 deck  281,036
+strip_route3   strip  GDS, signoff2     +0.827       0        +0.082        0         0 router, 0 deck  281,036
 top_route3     top    GDS, signoff1     -0.168       -0.438   n/r           0         0 (router)       n/r
-top_route4     top    GDS, signoff2     +0.496       0        +0.016        0         0 (router)       236,286
+top_route4     top    GDS, signoff2     +0.496       0        +0.016        0         0 router, 0 deck  236,286
 strip_current  strip  GDS               +0.909       0        +0.074        0         0 router, 0 deck  281,280
 =============  =====  ================  ===========  =======  ============  ========  ===============  ==========
 
@@ -34,7 +34,7 @@ Records of the runs that decided something:
 - ``top_route3.rst``: an antenna at a strip pin and a setup miss seen only by the sign-off.
 - ``signoff1.rst``: the first whole sign-off runs of both levels.
 - ``strip_current.rst``: the strip rebuilt from the current RTL, through most of the sign-off.
-- ``signoff2.rst``: the top's second whole run, on top_route4.
+- ``signoff2.rst``: the top's second whole run, on top_route4, and a whole run of strip_route3's strip.
 - ``first_synthesis.rst`` and ``mutants1.rst``: the choice of N_MUL, and the mutant draws and coverage.
 
 Pictures of the routed levels are in ``pictures/``, named by the run that made them.
