@@ -400,3 +400,25 @@ The strips stand on a grid of 9.12 um, which gives channels of 11.04 um. The hei
 is the width over 2.5, rounded to whole rows, and the band takes what is left under the strips.
 
 The static IR-drop limit of 3% is shared as 2.0% in the strip and 1.0% at the top, since the drops add.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 6cc52fb, the last change to ``rtl/``, and the freeze was declared once the
+strip's whole sign-off run on a layout of that RTL (signoff3) had passed its gate simulations, its RTL check and
+its equivalence proof. From then on an RTL change needs a reason from a report, a review or a failing test,
+and the change and its reason are recorded in ``runs/``.
+
+The outline is fixed with the freeze:
+
+=========  ======================  ==========================================================================
+Level      Outline                 Derivation
+=========  ======================  ==========================================================================
+tpg_strip  928.32 x 1,122.66 um    width from two SRAMs, the 75 um gap and the side channels; height from
+                                   233,141 um2 of cells and 318,880 um2 of SRAMs at 53% (52.97% as built)
+tpg_top    3,870.72 x 1,546.02 um  four strips on a 9.12 um grid with 11.04 um channels and 62.16 um end
+                                   regions; height at 2.5:1 in whole rows (ratio 2.504)
+=========  ======================  ==========================================================================
+
+Both floorplan scripts hold these figures. The strip's stops when a netlist's starting utilization in the
+fixed outline leaves 52 to 54%, and the top's when the strips no longer give the fixed outline.
