@@ -20,9 +20,12 @@ strip_route3   strip  GDS, signoff2     +0.827       0        +0.082        0   
 top_route3     top    GDS, signoff1     -0.168       -0.438   n/r           0         0 (router)       n/r
 top_route4     top    GDS, signoff2     +0.496       0        +0.016        0         0 router, 0 deck  236,286
 strip_current  strip  GDS               +0.909       0        +0.074        0         0 router, 0 deck  281,280
+strip_route4   strip  GDS, signoff3     +0.909       0        +0.074        0         0 router, 0 deck  281,283
+top_route5     top    GDS, signoff3     +0.402       0        +0.007        1, 0      0 router, 0 deck  233,952
 =============  =====  ================  ===========  =======  ============  ========  ===============  ==========
 
-n/r: not recorded by that run. top_route1 reached global routing with 83 tracks of overflow and, after
+n/r: not recorded by that run. top_route5's overflow is that of the run before and after the grid change
+(``top_route5.rst``). top_route1 reached global routing with 83 tracks of overflow and, after
 the change of guides and layer adjustments, routed globally with none, then failed detailed routing.
 
 Records of the runs that decided something:
@@ -35,6 +38,12 @@ Records of the runs that decided something:
 - ``signoff1.rst``: the first whole sign-off runs of both levels.
 - ``strip_current.rst``: the strip rebuilt from the current RTL, through most of the sign-off.
 - ``signoff2.rst``: the top's second whole run, on top_route4, and a whole run of strip_route3's strip.
-- ``first_synthesis.rst`` and ``mutants1.rst``: the choice of N_MUL, and the mutant draws and coverage.
+- ``top_route5.rst``: global-route overflow beside the band's grid straps, and thinner via stacks.
+- ``signoff3.rst``: whole runs of both levels built from the frozen RTL.
+- ``first_synthesis.rst``, ``mutants1.rst`` and ``mutants2.rst``: the choice of N_MUL, and the mutant draws,
+  their survivors and coverage.
+
+``signoff.csv`` is written by the sign-off command itself (``signoff run ... --record``) and holds the figures
+that its record check compares later runs with.
 
 Pictures of the routed levels are in ``pictures/``, named by the run that made them.

@@ -7,36 +7,39 @@ strips and the tower, and sends one 96-bit trigger word per crossing as three 32
 120 MHz. The design has two hardened levels: the strip partition `tpg_strip` (four channels, 13 shared
 multipliers, two coefficient banks of two 512x32 SRAMs each), placed four times, and the top `tpg_top`.
 
-![Routed top level (run top_route3): four strips over the band of top logic, the sample bus entering from the bottom edge under each strip and the trigger bus at the right end](runs/pictures/tpg_top_route3.jpg)
+![Routed top level (run top_route5): four strips over the band of top logic, the sample bus entering from the bottom edge under each strip and the trigger bus at the right end](runs/pictures/tpg_top_route5.jpg)
 
 The design is **not signed off**. See Status below.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`) and the commit whose RTL it was built from.
-"Flow" marks the router's own extraction; everything else is the sign-off command's.
+Each figure names the run that made it (records in `runs/`) and the commit whose RTL or bench it came from.
+The RTL is frozen at commit 6cc52fb (see the specification, RTL freeze). Both levels were built from it with
+the flow of commit 367e7ad (strip_route4, top_route5) and had whole sign-off runs (signoff3). "Flow" marks the
+router's own extraction; everything else is the sign-off command's or, where named, the project's own checks.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, slack >= 0 | strip +0.909 ns; top +0.496 ns | strip_current (fd1ac22); top_route4 with the strip of 1df60e5 |
-| Hold at slow and fast, func and shift, 50 ps | slack >= 0 | strip +0.074 ns; top +0.016 ns | strip_current (fd1ac22); top_route4 |
-| Scan shift, 25 MHz | slack >= 0 | strip setup +13.22 ns, hold +0.074 ns | strip_current (fd1ac22) |
-| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | func slow -0.527 ns on the core reset (own views; bound since raised, see Status) | own check, 1df60e5 |
-| Throughput | 3 cycles a word | 3.0 | bench workload, lead_bench; 6cc52fb |
-| Latency, sample port to last beat | at most 15 cycles | 14 | bench workload, lead_bench; 6cc52fb |
-| Strip size, N_MUL in 11 to 16 | about 17,000 cells | 16,571 logic cells at N_MUL = 13 | synthesis, fde6577 |
-| Top's own size | about 10,000 cells | 13,927 logic cells | synthesis, fde6577 |
-| Starting utilization of the strip | 53% | 52.9% at the floorplan | floorplan check; 1df60e5 |
-| Channels between strips | at most 40 um | 11.04 um | floorplan check; 1df60e5 |
-| Outline | 2.5:1 | 3,870.72 x 1,546.02 um (2.504) | floorplan check; 1df60e5 |
-| Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.027% (sign-off, activity of the whole bench run); strip plus top 0.26% on VDD, 0.22% on VSS, estimate (own grid analysis, default activity) | strip_current (fd1ac22); own check, 1df60e5 |
-| Grid current density | DC limits of the technology LEF | worst Metal1 at 33% of its limit, estimate | own check, 1df60e5 |
-| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide, over 50 um | no line over 5 um (straps 4.8 um) | own check, 1df60e5 |
-| DRC and LVS | clean, no waiver | strip: DRC 0 markers, LVS clean; top: not yet reported | strip_current (fd1ac22) |
-| Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | strip signals on Metal2 to Metal5, routing check passes at both levels | strip_current; top_route4 |
-| Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 546 and 545 at the top; every chain flushed | own check, 1df60e5 |
-| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches | lead_coverage; 6cc52fb |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (seed 1), 26 and 17 (seed 2) | mutants1; bench of 1b53346 |
+| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, slack >= 0 | strip +0.909 ns; top +0.402 ns | signoff3, 6cc52fb |
+| Hold at slow and fast, func and shift, 50 ps | slack >= 0 | strip +0.074 ns; top +0.054 ns (func, fast), +0.007 ns (shift, fast) | signoff3, 6cc52fb |
+| Scan shift, 25 MHz | slack >= 0 | strip setup +13.22 ns, hold +0.074 ns; top top setup +13.91 ns, hold +0.007 ns | signoff3, 6cc52fb |
+| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +0.402 ns (func, slow), hold +0.007 ns (shift, fast) | own check on the sign-off's netlists and parasitics of signoff3 |
+| Throughput | 3 cycles a word | 3.0 | signoff3 bench, bench of db63262 |
+| Latency, sample port to last beat | at most 15 cycles | 14 | signoff3 bench, bench of db63262 |
+| Strip size, N_MUL in 11 to 16 | about 17,000 cells | 16,656 logic cells at N_MUL = 13 | signoff3, 6cc52fb |
+| Top's own size | about 10,000 cells | 13,938 logic cells | synthesis of top_route5, 6cc52fb |
+| Starting utilization of the strip | 53% | 52.97% in the fixed outline | floorplan of strip_route4, 6cc52fb |
+| Channels between strips | at most 40 um | 11.04 um | floorplan check of top_route5 |
+| Outline | 2.5:1, fixed at RTL freeze | strip 928.32 x 1,122.66 um; top 3,870.72 x 1,546.02 um (2.504) | floorplan check of top_route5 |
+| Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.027%; top 0.257% (fed at the 78 TopMetal2 strap ends, strips at their own run's 22.9 mW); strip plus top 0.284% on VDD, 0.270% on VSS | signoff3; own check on signoff3 |
+| Grid current density | DC limits of the technology LEF | worst Metal1 at 29% of its limit, every via layer lower | own check on signoff3 |
+| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide, over 50 um | no line over 5 um (straps 4.8 um) | own check, top_route5 |
+| DRC and LVS | clean, no waiver | strip: 0 markers, LVS clean; top: 0 markers, LVS clean | signoff3 |
+| Power, workload window, typical | none | strip 22.9 mW; top with four strips 102.6 mW (91.7 mW of it in the strips) | signoff3 |
+| Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | routing check passes at both levels | signoff3 |
+| Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 547 and 545 at the top; every chain flushed | own check, top_route5 |
+| Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top), 99.3% (strip) | signoff3 |
+| Mutants | 26 of 30 and 14 of 20 | strip 27 and 19 (bench of db63262; 25 of 30 in the strip's whole run, bench of a8b476d); top 28 and 19 (seed 1); seed 2 gave 29 of 30 with the bench of db63262 (mutants2) | strip_bench3, signoff3 |
 
 
 ## Status
@@ -47,31 +50,24 @@ What is closed:
   or a run.
 - RTL of every unit at full size (16 SRAMs, `N_MUL` = 13), the reference model and the self-checking
   testbench. All ten bench runs pass on the RTL, with every trigger word compared cycle by cycle.
+- RTL freeze at 6cc52fb, with both outlines fixed and derived in `doc/spec.rst`.
 - Constraints by mode, the technology set-up without the withdrawn 512x64 SRAM (the build fails on any
   instance of it), and the flow from synthesis to GDS at both levels, with scan, clock trees, routing, ECO and
   the strip's abstract views. Both levels route with no overflow and no router marker.
-- The early sign-off passes on both placed levels. The strip built from the current RTL passes every layout,
-  timing, logic, power, IR, DRC and LVS group of the sign-off that has been run on it (strip_current), and the
-  top of top_route4 passes the timing, electrical, clock, placement, grid, routing and antenna groups.
+- Whole sign-off runs of both levels on the layouts of the frozen RTL (signoff3). The strip passed every check but its mutant draw (25 of 30, bench of a8b476d) and its record; the top gave SIGNOFF OPEN, with all 29 checks passed and only the levels check (the strip's run failed) and its record open.
+- The project's own checks on the final layouts: scan shift through all 22 chains, the four-state reset check,
+  flat timing in both modes at the slow and fast corners, clock trees, grid current density and IR drop of
+  strip plus top, TopMetal2 spacing, macro-pin resets and the floorplan targets. All pass on the sign-off's netlists, parasitics and grid analysis of signoff3 (`make own-checks`).
 
 What is open (see `signoff/pending` and `runs/`):
 
-- The design is not signed off. The strip's only whole sign-off run (signoff1) was on a layout built from the
-  RTL of commit 1df60e5, before the phase estimator's fix (6cc52fb) and before the testbench's final form, so
-  its bench, gate simulation, coverage, mutant, power and IR checks failed on the testbench's closing line and
-  on that fault. On the current RTL the strip still lacks the gate simulations and the RTL check. The top's
-  whole run on top_route4 (signoff2, with strips of 1df60e5) passed every check that reported before the
-  session stopped, bench, coverage and gate simulation among them; its mutants, RTL check, routing, power,
-  IR, DRC and LVS had not reported. Both levels then need
-  `--record`, and the top's levels check needs the strip's passing run on the same GDS.
-- Flat timing missed by 0.527 ns on the core reset's path across the band; the constraints now bound that
-  asynchronous path by two core periods, which has not been run yet.
-- Static IR drop and current density rest on the project's own grid analysis with default activity (estimates);
-  the sign-off's IR check has not yet run with the workload.
-- RTL freeze is not declared yet.
-- Mutants: the bars are met in two draws, but three survivors of the first draw change nothing at the ports and
-  seven of the second have not been analysed yet (`runs/mutants1.rst`).
-
+- The design is not signed off. The strip needs a whole run that passes with the current bench, which then also closes the top's levels check; `runs/signoff.csv` holds the figures of `--record` runs of the benches only.
+- Mutants: the strip's whole run (signoff3) missed the bar with 25 of 30 caught; the bench was then extended
+  (db63262) and catches 27 of 30, but a whole run with it was stopped by the machine's memory limit before its
+  RTL check ended (`runs/signoff3.rst`). Survivors that no port-level test can see are explained in
+  `runs/mutants1.rst` and `runs/mutants2.rst`.
+- Hold margins are thin in places: +0.007 ns in flat timing (shift, fast) on a top-level path between the ring
+  and core domains' registers of the configuration transfer.
 
 ## Building and testing
 
@@ -94,7 +90,7 @@ each one runs.
 | `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review table (`design_review.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `tpg_pkg.sv` holds `N_MUL` |
 | `model/` | the reference model that the testbench uses |
-| `tb/` | the self-checking top-level testbench; `tb/pending` lists its open items |
+| `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | technology set-up and one Tcl script per layout stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
