@@ -22,7 +22,7 @@ router's own extraction; everything else is the sign-off command's or, where nam
 |---|---|---|---|
 | Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, slack >= 0 | strip +0.909 ns; top +0.402 ns | signoff3, 6cc52fb |
 | Hold at slow and fast, func and shift, 50 ps | slack >= 0 | strip +0.074 ns; top +0.054 ns (func, fast), +0.007 ns (shift, fast) | signoff3, 6cc52fb |
-| Scan shift, 25 MHz | slack >= 0 | strip setup +13.22 ns, hold +0.074 ns; top top setup +13.91 ns, hold +0.007 ns | signoff3, 6cc52fb |
+| Scan shift, 25 MHz | slack >= 0 | strip setup +13.22 ns, hold +0.074 ns; top setup +13.91 ns, hold +0.007 ns | signoff3, 6cc52fb |
 | Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +0.402 ns (func, slow), hold +0.007 ns (shift, fast) | own check on the sign-off's netlists and parasitics of signoff3 |
 | Throughput | 3 cycles a word | 3.0 | signoff3 bench, bench of db63262 |
 | Latency, sample port to last beat | at most 15 cycles | 14 | signoff3 bench, bench of db63262 |
@@ -54,7 +54,8 @@ What is closed:
 - Constraints by mode, the technology set-up without the withdrawn 512x64 SRAM (the build fails on any
   instance of it), and the flow from synthesis to GDS at both levels, with scan, clock trees, routing, ECO and
   the strip's abstract views. Both levels route with no overflow and no router marker.
-- Whole sign-off runs of both levels on the layouts of the frozen RTL (signoff3). The strip passed every check but its mutant draw (25 of 30, bench of a8b476d) and its record; the top gave SIGNOFF OPEN, with all 29 checks passed and only the levels check (the strip's run failed) and its record open.
+- Whole sign-off runs of both levels on the layouts of the frozen RTL (signoff3). The strip passed every check but its mutant draw (25 of 30, bench of a8b476d) and its record; the top gave SIGNOFF OPEN, with all 29 checks passed and only the levels check (the strip's run failed) and its record open. Both records have since been
+  written by `--record` runs of the bench, coverage and mutants (strip_bench3, top_record3).
 - The project's own checks on the final layouts: scan shift through all 22 chains, the four-state reset check,
   flat timing in both modes at the slow and fast corners, clock trees, grid current density and IR drop of
   strip plus top, TopMetal2 spacing, macro-pin resets and the floorplan targets. All pass on the sign-off's netlists, parasitics and grid analysis of signoff3 (`make own-checks`).
