@@ -45,7 +45,7 @@ strip_env = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(STRIP) SDC_FILE=constraints/tpg_s
 STRIP_SDC := constraints/tpg_strip.sdc constraints/tpg_strip.func.sdc
 
 floorplan-strip: $(STRIP)/1_floorplan.odb
-$(STRIP)/1_floorplan.odb: $(STRIP)/synth/tpg_strip.v flow/tpg_strip/floorplan.tcl flow/lib.tcl $(STRIP_SDC)
+$(STRIP)/1_floorplan.odb: $(STRIP)/synth/tpg_strip.v flow/tpg_strip/floorplan.tcl flow/lib.tcl flow/wire_rc.tcl $(STRIP_SDC)
 	$(call layout_stage,$(strip_env),flow/tpg_strip/floorplan.tcl,$(STRIP)/logs/1_floorplan.log)
 $(STRIP)/2_scan_swap.odb: $(STRIP)/1_floorplan.odb flow/scan_swap.tcl
 	$(call layout_stage,$(strip_env),flow/scan_swap.tcl,$(STRIP)/logs/2_scan_swap.log)
@@ -93,7 +93,7 @@ top_env = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(TOP) SDC_FILE=constraints/tpg_top.f
 TOP_SDC := constraints/tpg_top.sdc constraints/tpg_top.func.sdc
 
 floorplan-top: $(TOP)/1_floorplan.odb
-$(TOP)/1_floorplan.odb: $(TOP)/synth/tpg_top.v $(STRIP)/abstract/tpg_strip.slow.lib flow/tpg_top/floorplan.tcl flow/lib.tcl $(TOP_SDC)
+$(TOP)/1_floorplan.odb: $(TOP)/synth/tpg_top.v $(STRIP)/abstract/tpg_strip.slow.lib flow/tpg_top/floorplan.tcl flow/lib.tcl flow/wire_rc.tcl $(TOP_SDC)
 	$(call layout_stage,$(top_env),flow/tpg_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
 $(TOP)/2_scan_swap.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl
 	$(call layout_stage,$(top_env),flow/scan_swap.tcl,$(TOP)/logs/2_scan_swap.log)

@@ -1,5 +1,6 @@
 # Netlist and parasitics of one level from its DEF
 source $::env(TECH_DIR)/tech.tcl
+source flow/wire_rc.tcl
 set_thread_count 4
 
 read_lef $tech_tech_lef
@@ -33,7 +34,7 @@ if {[info exists ::env(SPEF)]} {
         write_spef $::env(SPEF)
         puts "level_views: parasitics extracted from the wiring in [file tail $::env(SPEF)]"
     } else {
-        source $tech_rc
+        source_wire_rc
         estimate_parasitics -placement -spef_file $::env(SPEF)
         puts "level_views: parasitics estimated from the placement in [file tail $::env(SPEF)]"
     }

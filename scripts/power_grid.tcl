@@ -3,6 +3,7 @@
 # estimates. A hardened block counts with the power of its own run (BLOCK_POWER, NAME:WATTS words).
 # The environment names the inputs: TECH_DIR, DEF, SDC, OUT, and BLOCK_LEFS, BLOCK_LIBS, BLOCK_POWER for the top.
 source $::env(TECH_DIR)/tech.tcl
+source flow/wire_rc.tcl
 set_thread_count 4
 
 read_lef $tech_tech_lef
@@ -12,7 +13,7 @@ read_def $::env(DEF)
 foreach lib [concat $tech_cell_lib_typ $tech_macro_lib_typ] { read_liberty $lib }
 foreach lib [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}] { read_liberty $lib }
 read_sdc $::env(SDC)
-source $tech_rc
+source_wire_rc
 estimate_parasitics -placement
 
 foreach word [expr {[info exists ::env(BLOCK_POWER)] ? $::env(BLOCK_POWER) : {}}] {
