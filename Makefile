@@ -108,8 +108,11 @@ $(TOP)/6_place.odb: $(TOP)/5_scan_stitch.odb flow/place.tcl
 	$(call layout_stage,$(top_env),flow/place.tcl,$(TOP)/logs/6_place.log)
 
 # The top's trees reach the strips' clock pins early by the insertion delay of their timing views.
+# Metal3 keeps 30% of its tracks for pin access at the top: the band's logic uses 18% of the layer, and with
+# 35% held back the repairs' cells left one gcell edge beside a TopMetal1 strap one track over the held-back
+# capacity (top_route6 in the run records).
 top_route_env = $(top_env) SHIFT_SDC_FILE=constraints/tpg_top.shift.sdc CORNERS="slow fast" CTS_MAX_SKEW=0.15 \
-                SETUP_MARGIN=0.2 GRT_SETUP_MARGIN=0.2 HOLD_MARGIN=0.1 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.05 REPAIR_MAX_SLEW=0.6 GRT_METAL2=0.2 GRT_METAL3=0.35 GRT_UPPER=0.1
+                SETUP_MARGIN=0.2 GRT_SETUP_MARGIN=0.2 HOLD_MARGIN=0.1 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.05 REPAIR_MAX_SLEW=0.6 GRT_METAL2=0.2 GRT_METAL3=0.3 GRT_UPPER=0.1
 cts-top: $(TOP)/7_cts.odb
 $(TOP)/7_cts.odb: $(TOP)/6_place.odb flow/cts.tcl
 	$(call layout_stage,$(top_route_env),flow/cts.tcl,$(TOP)/logs/7_cts.log)
