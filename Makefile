@@ -7,6 +7,8 @@ RTL_FILES := rtl/tpg_pkg.sv $(filter-out rtl/tpg_pkg.sv,$(sort $(wildcard rtl/*.
 
 STRIP := build/tpg_strip
 TOP := build/tpg_top
+# The hand-off folder: every view that chip integration takes, the strip's abstract and timing views among them
+VIEWS := build/views
 
 .PHONY: all tech synth-strip synth-top floorplan-strip place-strip floorplan-top place-top \
         cts-strip route-strip final-strip gds-strip cts-top route-top final-top gds-top \
@@ -32,10 +34,10 @@ $(STRIP)/synth/tpg_strip.v: build/rtl.list $(RTL_FILES) tools/synth.tcl constrai
 	python3 scripts/check_withdrawn.py $@
 
 synth-top: $(TOP)/synth/tpg_top.v
-# The top reads the strip as a hardened block, by its abstract and timing view.
+# The top reads the strip as a hardened block, by the abstract and timing views that are handed over.
 $(TOP)/synth/tpg_top.v: build/rtl.list $(RTL_FILES) tools/synth.tcl constraints/tpg_top.sdc constraints/tpg_top.func.sdc build/tech/tech.tcl \
-                        $(STRIP)/abstract/tpg_strip.slow.lib
-	$(call synthesize,tpg_top,$(TOP)/synth,constraints/tpg_top.func.sdc,build/rtl.list,block=tpg_strip:$(STRIP)/abstract)
+                        $(VIEWS)/tpg_strip.slow.lib
+	$(call synthesize,tpg_top,$(TOP)/synth,constraints/tpg_top.func.sdc,build/rtl.list,block=tpg_strip:$(VIEWS))
 	python3 scripts/check_withdrawn.py $@
 
 # Strip layout, one database per stage
@@ -79,21 +81,22 @@ gds-strip: $(STRIP)/final.gds
 $(STRIP)/final.gds: $(STRIP)/final.odb flow/gds.tcl
 	$(call layout_stage,$(strip_env),flow/gds.tcl,$(STRIP)/logs/11_gds.log)
 
-# The strip's abstract and timing views for the top, from the routed strip; one session per corner
-abstract-strip: $(STRIP)/abstract/tpg_strip.slow.lib
-$(STRIP)/abstract/tpg_strip.slow.lib: $(STRIP)/final.odb flow/tpg_strip/abstract.tcl
-	$(call layout_stage,$(strip_env) CORNER=fast,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/12_abstract_fast.log)
-	$(call layout_stage,$(strip_env) CORNER=typ,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/12_abstract_typ.log)
-	$(call layout_stage,$(strip_env) CORNER=slow,flow/tpg_strip/abstract.tcl,$(STRIP)/logs/12_abstract_slow.log)
+# The strip's abstract and timing views, from the routed strip, one session per corner. They are written
+# straight into the hand-off folder $(VIEWS), and the top's layout, synthesis and sign-off read them there.
+abstract-strip: $(VIEWS)/tpg_strip.slow.lib
+$(VIEWS)/tpg_strip.slow.lib: $(STRIP)/final.odb flow/tpg_strip/abstract.tcl
+	$(call layout_stage,$(strip_env) CORNER=fast VIEWS_DIR=$(VIEWS),flow/tpg_strip/abstract.tcl,$(STRIP)/logs/12_abstract_fast.log)
+	$(call layout_stage,$(strip_env) CORNER=typ VIEWS_DIR=$(VIEWS),flow/tpg_strip/abstract.tcl,$(STRIP)/logs/12_abstract_typ.log)
+	$(call layout_stage,$(strip_env) CORNER=slow VIEWS_DIR=$(VIEWS),flow/tpg_strip/abstract.tcl,$(STRIP)/logs/12_abstract_slow.log)
 
 # Top layout with the four strips from their abstract
 top_env = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(TOP) SDC_FILE=constraints/tpg_top.func.sdc \
           SYNTH_NETLIST=$(TOP)/synth/tpg_top.v MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-          PLACE_DENSITY=0.62 SCAN_CHAINS="16 17" BLOCKS=tpg_strip:$(STRIP)/abstract CORNER=slow
+          PLACE_DENSITY=0.62 SCAN_CHAINS="16 17" BLOCKS=tpg_strip:$(VIEWS) CORNER=slow
 TOP_SDC := constraints/tpg_top.sdc constraints/tpg_top.func.sdc
 
 floorplan-top: $(TOP)/1_floorplan.odb
-$(TOP)/1_floorplan.odb: $(TOP)/synth/tpg_top.v $(STRIP)/abstract/tpg_strip.slow.lib flow/tpg_top/floorplan.tcl flow/lib.tcl flow/wire_rc.tcl $(TOP_SDC)
+$(TOP)/1_floorplan.odb: $(TOP)/synth/tpg_top.v $(VIEWS)/tpg_strip.slow.lib flow/tpg_top/floorplan.tcl flow/lib.tcl flow/wire_rc.tcl $(TOP_SDC)
 	$(call layout_stage,$(top_env),flow/tpg_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
 $(TOP)/2_scan_swap.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl
 	$(call layout_stage,$(top_env),flow/scan_swap.tcl,$(TOP)/logs/2_scan_swap.log)
@@ -128,7 +131,7 @@ $(TOP)/final.odb: $(TOP)/10_eco.odb flow/final.tcl
 	$(call layout_stage,$(top_route_env),flow/final.tcl,$(TOP)/logs/10_final.log)
 gds-top: $(TOP)/final.gds
 $(TOP)/final.gds: $(TOP)/final.odb $(STRIP)/final.gds flow/gds.tcl
-	$(call layout_stage,$(top_env),flow/gds.tcl,$(TOP)/logs/11_gds.log)
+	$(call layout_stage,$(top_env) BLOCK_GDS=tpg_strip:$(STRIP)/final.gds,flow/gds.tcl,$(TOP)/logs/11_gds.log)
 
 # Checks of the flow
 check-withdrawn: build/tech/tech.tcl
@@ -205,5 +208,5 @@ pictures:
 	env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl DEF=$(STRIP)/final.def IMAGE=runs/pictures/tpg_strip_$(RUN).jpg \
 	    openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(STRIP)/logs/picture.log 2>&1
 	env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl DEF=$(TOP)/final.def IMAGE=runs/pictures/tpg_top_$(RUN).jpg \
-	    EXTRA_LEF=$(STRIP)/abstract/tpg_strip.lef openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
+	    EXTRA_LEF=$(VIEWS)/tpg_strip.lef openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
 	ls -l runs/pictures/tpg_strip_$(RUN).jpg runs/pictures/tpg_top_$(RUN).jpg

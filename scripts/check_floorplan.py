@@ -321,7 +321,7 @@ def main():
     for key in ("tech_lef", "cell_lef", "macro_lef"):
         lef_files += Path(args.tech, f"{key}.list").read_text().split()
     if args.level == "tpg_top":
-        lef_files.append("build/tpg_strip/abstract/tpg_strip.lef")
+        lef_files.append("build/views/tpg_strip.lef")
     for path in [def_file, settings_file] + [Path(p) for p in lef_files]:
         if not path.is_file():
             print(f"check_floorplan: FAIL, {path} is missing")

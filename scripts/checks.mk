@@ -6,7 +6,7 @@ CHECK_STAGE ?= final
 CHECKS := build/checks/$(CHECK_STAGE)
 CHECK_STRIP := build/tpg_strip
 CHECK_TOP := build/tpg_top
-STRIP_VIEWS := $(CHECK_STRIP)/abstract
+STRIP_VIEWS := build/views
 CHECK_TECH := $(abspath build/tech)
 # the trees exist from the clock tree stage on
 CHECK_CLOCK_TREE ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(CHECK_STAGE)),0,1)
