@@ -133,6 +133,12 @@ gds-top: $(TOP)/final.gds
 $(TOP)/final.gds: $(TOP)/final.odb $(STRIP)/final.gds flow/gds.tcl
 	$(call layout_stage,$(top_env) BLOCK_GDS=tpg_strip:$(STRIP)/final.gds,flow/gds.tcl,$(TOP)/logs/11_gds.log)
 
+# Pin tables of the integration notes, from the top's routed DEF
+.PHONY: pin-table
+pin-table: doc/integration_pins.rst
+doc/integration_pins.rst: $(TOP)/final.def scripts/pin_table.py
+	python3 scripts/pin_table.py $< --out $@
+
 # Checks of the flow
 check-withdrawn: build/tech/tech.tcl
 	python3 scripts/check_withdrawn.py build/tech/*.list build/tech/tech.mk build/tech/tech.tcl \
