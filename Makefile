@@ -133,6 +133,17 @@ gds-top: $(TOP)/final.gds
 $(TOP)/final.gds: $(TOP)/final.odb $(STRIP)/final.gds flow/gds.tcl
 	$(call layout_stage,$(top_env) BLOCK_GDS=tpg_strip:$(STRIP)/final.gds,flow/gds.tcl,$(TOP)/logs/11_gds.log)
 
+# Clock arrival on the final databases at every corner, for the clocking section of the specification
+CLOCK_ARRIVAL := $(foreach level,tpg_strip tpg_top,$(foreach corner,slow typ fast,build/clock_arrival/$(level)_$(corner).txt))
+.PHONY: clock-arrival
+clock-arrival: $(CLOCK_ARRIVAL)
+	cat $^
+$(CLOCK_ARRIVAL): THREADS = 4
+build/clock_arrival/tpg_strip_%.txt: $(STRIP)/final.odb scripts/clock_arrival.tcl
+	$(call layout_stage,$(strip_env) CORNER=$* REPORT=$@,scripts/clock_arrival.tcl,build/clock_arrival/tpg_strip_$*.log)
+build/clock_arrival/tpg_top_%.txt: $(TOP)/final.odb $(VIEWS)/tpg_strip.slow.lib scripts/clock_arrival.tcl
+	$(call layout_stage,$(top_env) CORNER=$* REPORT=$@,scripts/clock_arrival.tcl,build/clock_arrival/tpg_top_$*.log)
+
 # Pin tables of the integration notes, from the top's routed DEF
 .PHONY: pin-table
 pin-table: doc/integration_pins.rst
