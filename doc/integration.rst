@@ -1,0 +1,257 @@
+Waiheke-TPG integration notes
+=============================
+
+Waiheke-TPG is placed on the chip as one hard block, ``tpg_top``, with its four strips (``tpg_strip``) already
+inside. These notes give the chip team what it needs to place, power, clock, constrain and test the block. The
+ports' function, the ring protocol and the resets are specified in *Waiheke-TPG interface*.
+
+Unless a figure names another run, it comes from the current layout, top_route6 / strip_route5, layout of
+commit f0f33d5 (both levels routed to GDS with that commit's flow). Sign-off figures come from the whole
+sign-off runs signoff3, which ran on the layout before it (top_route5 / strip_route4, same frozen RTL). The
+design is not signed off yet, and the run records keep the open items.
+
+Outline and placement
+---------------------
+
+The block is a 3,870.72 x 1,546.02 um rectangle (ratio 2.504) with its origin at the lower left corner. The
+four strips stand along the top edge and the band of top logic runs along
+the bottom edge, 423.36 um high.
+
+All signal pins sit on two edges. The bottom edge carries the sample bus under the strips and the trigger bus at
+the right end. The left edge carries the clocks, resets, ring and test ports in the lowest 60 um of the block.
+The right and top edges have no signal pins.
+
+==================  =========  =====================  ===================  ==================================
+Group               Edge       Layers                 Pin pitch            Position (um from the origin)
+==================  =========  =====================  ===================  ==================================
+``sample_data``     bottom     Metal2, Metal4         0.96 um              x 503.52 to 3,370.56, 52 bits under
+                               alternating                                 each strip's centre
+``sample_strobe``   bottom     Metal2                                      x 3,371.52, beside bit 207
+``trigger_data``,   bottom     Metal4, Metal2         0.96 um              x 3,779.04 to 3,809.76
+``trigger_valid``              alternating
+clocks, resets,     left       Metal3, Metal5         0.84 um              y 20.16 to 57.12, in the order
+ring, test, scan               alternating                                 of the generated table
+==================  =========  =====================  ===================  ==================================
+
+Every pin is 0.2 x 0.8 um and reaches 0.8 um into the block from its edge. The full table below is generated
+from the top's routed DEF by ``make pin-table`` and lists each pin with its layer and position.
+
+Pins as built
+~~~~~~~~~~~~~
+
+.. include:: integration_pins.rst
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS at 1.2 V, with no level shifters or switched domains. The block's
+own TopMetal2 straps are its supply pins. They run horizontally across the full width, 39 for each net, 4.8 um
+wide on a 40 um pitch, VSS centred at y = 10 um + 40 um x k and VDD 10 um above it. The chip's grid joins
+them at their ends on the left and right edges. The sign-off's IR analysis feeds the block at exactly these
+78 strap ends of each net, so a chip that joins fewer ends must check the drop again.
+
+Inside the block the TopMetal2 straps drop onto the TopMetal1 straps at every crossing. The top's TopMetal1
+straps are 3.28 um wide on a 39.36 um pitch (first at x = 9.84 um, VDD and VSS 19.68 um apart) and join the
+band's Metal1 rails with two columns of cuts a via. Each strip brings its own TopMetal1 straps on the same
+pitch, which serve as its supply pins. The DEF's supply pins also list the Metal1 rail ends at the left and
+right edges, but the chip must join TopMetal2 alone.
+
+The specification's static IR-drop limit of 3% is shared as 2.0% in the strip and 1.0% at the top, counted
+from the TopMetal2 strap ends. The drop in the chip's own grid up to those ends lies outside it, and the
+specification sets no figure for it.
+
+==========================  ==========  =====================================================
+Drop                        Limit       Measured (signoff3, layout top_route5 / strip_route4)
+==========================  ==========  =====================================================
+Strip, at its TopMetal1     2.0%        0.027% (0.32 mV), sign-off
+Top                         1.0%        0.257% (3.09 mV), sign-off
+Strip plus top              3.0%        0.284% on VDD, 0.270% on VSS, project's grid check
+==========================  ==========  =====================================================
+
+The block thus uses 0.284% of the 3%. If the chip counts its own drop to the strap ends against the same 3%,
+it may add up to 2.7% there, but that margin rests on the layout of signoff3 and its workload power, and the
+current layout has no measured drop yet.
+
+Routing over the block
+----------------------
+
+The top routes its signals on Metal2 to TopMetal1, with Metal1 for the cells and rails. The strips route on
+Metal1 to Metal5 and use TopMetal1 for their grid. TopMetal2 carries the block's supply straps across the
+whole width. The chip must therefore route nothing over the block on any layer. Wires to the pins come in
+from outside the outline on the pin's own layer.
+
+Clocks
+------
+
+==========  ========  ============  =====================  ========================================
+Clock       Mode      Period        Uncertainty            Notes
+==========  ========  ============  =====================  ========================================
+core_clk    func      8.333 ns      setup 0.25, hold 0.05  120 MHz
+ring_clk    func      100.0 ns      setup 0.25, hold 0.05  10 MHz, asynchronous to core_clk
+both        shift     40.0 ns       setup 0.25, hold 0.05  25 MHz from the tester
+==========  ========  ============  =====================  ========================================
+
+The uncertainty (ns) is that of the block's constraints, with a 5% derate for on-chip variation (early 0.95,
+late 1.05). Each clock enters at its left-edge pin with no input buffer and drives its own tree. The tree of
+the top reaches the strips' clock pins, and each strip has its own tree behind its pin.
+
+The insertion delay below runs from the clock pin of the block to the clock pins of its registers, midway
+between the early and late arrival. It comes from ``make clock-arrival`` on top_route6 / strip_route5, with
+the flow's extraction of the routed wires, one set of parasitics for all corners.
+
+=================================  ===============  ===============  ===============
+Insertion delay                    Slow             Typical          Fast
+=================================  ===============  ===============  ===============
+core_clk, top's registers          2.184-2.385 ns   1.478-1.612 ns   1.067-1.159 ns
+core_clk, strip clock pins         1.170-1.263 ns   0.782-0.886 ns   0.560-0.668 ns
+core_clk, within a strip           0.974-1.098 ns   0.634-0.711 ns   0.439-0.488 ns
+ring_clk, top's registers          2.143-2.195 ns   1.435-1.476 ns   1.030-1.055 ns
+ring_clk, strip clock pins         1.225-1.312 ns   0.856-0.905 ns   0.640-0.667 ns
+ring_clk, within a strip           1.005-1.063 ns   0.645-0.687 ns   0.436-0.463 ns
+=================================  ===============  ===============  ===============
+
+At the slow corner a strip's registers thus see core_clk 2.14 to 2.36 ns after the block's pin, the sum of the
+two rows, close to the range of the top's own registers. The sum is an estimate, since the strip's
+tree was timed with its own pin's input slew. The trees themselves are described in *Waiheke-TPG
+specification*, section Clock trees.
+
+Port budgets
+------------
+
+The block's constraints assume the budgets below of the chip. Input and output delays are referred to the
+clock as it reaches the block's registers, since the constraints take the register nearest the mean arrival
+as their reference. The chip's flops that launch into the block and capture from it must therefore be
+clocked in step with the block's registers, which means the chip balances its tree against the insertion
+delay above.
+
+========================================  ========================  ========================================
+Ports                                     Functional mode           Scan shift (40 ns)
+========================================  ========================  ========================================
+``sample_data``, ``sample_strobe`` in     max 3.3 ns, min 0         max 20 ns, min 0
+``bcr`` in                                max 4.2 ns, min 0         max 20 ns, min 0
+``trigger_data``, ``trigger_valid`` out   max 3.75 ns, min 0        max 20 ns, min 0
+``ring_in`` in, ``ring_out`` out          max 50 ns, min 0          max 20 ns, min 0
+``scan_en``, ``test_mode``,               max 4.17 ns, min 0        max 20 ns, min 0
+``scan_in`` in, ``scan_out`` out
+``core_rst_n`` in                         max 4.17 ns; bound of     max 20 ns; bound of 80 ns
+                                          16.67 ns; no hold check
+``ring_rst_n`` in                         max 50 ns; bound of       max 20 ns; bound of 40 ns
+                                          100 ns; no hold check
+========================================  ========================  ========================================
+
+The bound of a reset runs from its pin to the synchronizers without clock latency (two core periods for the
+core reset, which reaches all four strips, and one ring period for the ring reset). Every input is driven by
+``sg13g2_buf_4`` and every output sees 20 fF. An output delay is the time that the
+chip needs after the block's output settles, so ``trigger_data`` must be valid 3.75 ns before the next
+core_clk edge at the block's registers. In functional mode ``scan_en`` and ``test_mode`` are held at 0.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through two-flop synchronizers on their own
+clock inside the top and each strip. The minimum lengths and the first access after each reset are those of
+*Waiheke-TPG interface*, section Minimum lengths and the first access. In short:
+
+==============  ===========================================  ============================================
+Reset           Minimum low time                             First access after release
+==============  ===========================================  ============================================
+``core_rst_n``  4 core_clk cycles                            a strobe or ``bcr`` from cycle 2 on
+``ring_rst_n``  3 ring_clk cycles, with core_clk running     a frame after 96 idle ring cycles
+==============  ===========================================  ============================================
+
+At power-up we expect the chip to run both clocks, hold both resets low for both lengths, and release them in
+either order. Each ring node then reloads its registers to the core side (within 120 ring cycles), the host
+waits out the 96 idle ring cycles, writes the pedestals, thresholds, spike fraction and every coefficient word
+(the SRAM content is undefined at power-up), and only then starts the sample strobes. A core reset alone keeps
+the configuration, and a ring reset alone keeps the core running, as *Waiheke-TPG interface*, section Resets,
+describes.
+
+Scan
+----
+
+The block has 18 scan chains, stitched by location after placement. Chain ``4s+k`` is chain k of strip s, and
+chains 16 and 17 are the top's own. Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` with the same
+index, with no top-level flop in front of or behind a strip's chain. Within each chain the core_clk flops come
+first from ``scan_in``, then one lockup latch (``sg13g2_dllrq_1``, open while core_clk is low), then the
+ring_clk flops.
+
+======================  =====  ========  ========  ==============  ==================================
+Chains                  Flops  core_clk  ring_clk  Lockup latches  Source
+======================  =====  ========  ========  ==============  ==================================
+0, 4, 8, 12 (k = 0)     439    405       34        1               strip's stitching, strip_route5
+1, 5, 9, 13 (k = 1)     439    431       8         1               strip's stitching, strip_route5
+2, 6, 10, 14 (k = 2)    439    408       31        1               strip's stitching, strip_route5
+3, 7, 11, 15 (k = 3)    439    189       250       1               strip's stitching, strip_route5
+16                      546    474       72        1               top's stitching, top_route6
+17                      546    546       0         0               top's stitching, top_route6
+======================  =====  ========  ========  ==============  ==================================
+
+The longest chain has 546 flops, so a full load takes 546 shift cycles, 21.8 us at 25 MHz. In shift both
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses every reset
+synchronizer, so the tester controls both resets directly, and it holds them high while it shifts.
+``scan_en`` also opens every clock gate and holds the SRAM enables ``A_MEN`` and ``A_WEN`` off, so that the
+coefficients survive a scan test. The SRAMs themselves are not in the chains, and their BIST pins are tied
+inactive.
+
+On signoff3's layout the project's scan shift check shifted a pattern through all 22 chains of the
+gate-level netlists (each strip's four and the top's 18), and every chain passed. It has not run on the
+current layout.
+
+Register access
+---------------
+
+The chip reaches every register of the block through the serial ring on ``ring_in`` and ``ring_out``,
+clocked by ring_clk. Frames, node addresses, registers and the handshake are given in *Waiheke-TPG interface*,
+section Configuration ring. A frame returns on ``ring_out`` 7 ring cycles after it entered, and one frame
+every 86 ring cycles is accepted.
+
+Power
+-----
+
+Over the testbench's sustained workload window at the typical corner, sign-off run signoff3 measured
+102.6 mW for the block on the layout top_route5 / strip_route4. The four strips take 91.7 mW of it (22.92 mW
+each, 7.75 mW of that in the SRAMs), as the top's run takes the strip's power from the strip's own run. The
+current layout has no power figure yet.
+
+Views handed over
+-----------------
+
+``make views`` writes the hand-off folder ``build/views``. It holds:
+
+- GDS of the strip and of the top, the top with the strips merged in
+- LEF abstracts of the strip and of the top
+- Liberty timing views of both levels at the slow, typical and fast corners
+- gate-level netlists of both levels, with and without supply pins
+- SPEF of each level at each corner
+- the SDC of each mode, functional and scan shift
+- a manifest of the files
+
+===========  =================  ==============  =============================================
+Corner       Cells              SRAM            Used for
+===========  =================  ==============  =============================================
+slow         1.08 V, 125 C      1.08 V, 125 C   setup and hold
+typical      1.20 V, 25 C       1.20 V, 25 C    power and clock slew
+fast         1.32 V, -40 C      1.32 V, -55 C   setup and hold
+===========  =================  ==============  =============================================
+
+The kit's fast SRAM view is characterised at -55 C, while the cells' fast view is at -40 C. We use them
+together as the fast corner.
+
+What was not checked
+--------------------
+
+- The current layout (top_route6 / strip_route5) has no whole sign-off run yet. Timing, IR drop, power, DRC
+  and LVS figures above come from signoff3 on the layout before it, and only the clock figures and the scan
+  chains were read from the current one.
+- The insertion delays are the flow's extraction, without coupling capacitance and with one set of
+  parasitics for every corner. The sign-off's own figures on signoff3 were a clock latency of 2.34 ns and a
+  skew of 0.250 ns at the top's registers (slow).
+- The top is timed by the strips' Liberty views, so paths that cross into a strip are estimates. Flat timing
+  on signoff3's netlists gave the same worst figures.
+- The IR drop assumes that the chip feeds all 78 strap ends of each net at the nominal supply. Dynamic drop
+  and the current density of the chip's joins were not analysed.
+- Power is taken over one testbench workload at the typical corner, and the top adds the strips' power from
+  the strip's own run, so it is an estimate for other workloads.
+- The top's LEF abstract and the rest of ``make views`` were not yet in our build when these notes were
+  written, so the obstructions of the top's abstract were not read back against the routing rule above.
+- Hold margins are thin, +0.007 ns in scan shift at the fast corner (signoff3, flat timing).
