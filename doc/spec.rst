@@ -14,12 +14,12 @@ This document gives the arithmetic, the pipeline and the physical plan.
 Levels and names
 ----------------
 
-========================  =========  ==============================  =============================
-Level                     Module     Instances                       Hardened
-========================  =========  ==============================  =============================
-Top (the block)           tpg_top    one                             yes
-Strip (partition)         tpg_strip  ``u_strip0`` to ``u_strip3``, R0  yes, one GDS, LEF and Liberty
-========================  =========  ==============================  =============================
+========================  =========  ==================================  =============================
+Level                     Module     Instances                           Hardened
+========================  =========  ==================================  =============================
+Top (the block)           tpg_top    one                                 yes
+Strip (partition)         tpg_strip  ``u_strip0`` to ``u_strip3``, R0    yes, one GDS, LEF and Liberty
+========================  =========  ==================================  =============================
 
 Strip s holds channels 4s to 4s+3. Crystal (s, j) of the tower is channel c = 4s+j. Its in-tower neighbours are
 the crystals (s', j') with \|s'-s\| <= 1 and \|j'-j\| <= 1, other than itself: eight for the four centre crystals,
@@ -394,10 +394,22 @@ Channel between strips                          at most 40 um      11.04 um
 End region at each side                         60 um              62.16 um
 Height at 2.5:1                                 about 1,580 um     1,546.02 um
 Band under the strips                           about 320 um       423.36 um
+Top's own logic at synthesis                    about 10,000       13,938 cells
+                                                cells (estimate)
 ==============================================  =================  =================
 
 The strips stand on a grid of 9.12 um, which gives channels of 11.04 um. The height
 is the width over 2.5, rounded to whole rows, and the band takes what is left under the strips.
+
+The top's own logic was first estimated at about 10,000 cells. The design needs 13,938 logic cells at
+synthesis (top_route5, RTL of 6cc52fb), and this is the size we now plan with. Synthesis for top_route6 (layout
+of commit f0f33d5) gave 13,874 from the same RTL and script, reading the strip's later timing views. The extra
+size comes mostly from the spike filter's 16 compares. Each crystal compares 256 times its neighbour sum with the
+product of the 8-bit spike fraction and its 12-bit energy, so each compare holds an 8 x 12 multiplier, about 440
+cells. A synthesis with the hierarchy kept (commit fde6577) put about 11,100 cells in the spike filter, about
+7,000 of them in the compares and about 3,000 in the neighbour sums. top_route6's synthesis builds the 16
+products as 24-bit sums of products of 4,245 um2 each, 67,926 um2 of its 178,344 um2 of cells. Nothing was
+added to reach a size or taken out to meet the estimate, and the band holds the logic in the fixed outline.
 
 The static IR-drop limit of 3% is shared as 2.0% in the strip and 1.0% at the top, since the drops add.
 
