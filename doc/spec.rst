@@ -290,19 +290,6 @@ word per crossing.
 
 Clocks, resets and crossings
 ----------------------------
-Port budgets
-~~~~~~~~~~~~
-
-The top's budgets are the requirement's: the sample bus arrives 3.3 ns and ``bcr`` 4.2 ns after the clock, the
-trigger bus must leave 3.75 ns before the next edge, and the ring ports get half the ring period. The strip's
-budgets follow from the top's wires. The sample path runs from the top's pin across the band to the strip's pin
-and into the strip's input register in one cycle. Of the 8.333 ns, 3.3 ns lie outside the die and about 2.0 ns
-in the top's buffered wire (about 0.45 mm across the band for the bits under their own strip), so the strip's
-sample inputs are constrained at 5.3 ns, which leaves about 3.0 ns from the pin to the input register. The
-strip's registered outputs get 5.0 ns outside, for the top's wire to its input register in the band under the
-strip, and keep 3.3 ns for clock to output and the wire to the pin. The scan ports of a strip get half the core
-period plus 2.0 ns, since the top's scan pins sit on its left edge up to 3.5 mm away.
-
 
 ``core_clk`` (120 MHz) clocks the fit, the top logic and the core side of every ring node. ``ring_clk``
 (10 MHz, asynchronous) clocks the ring and the ring side of every node. In scan shift both run at 25 MHz. Each
@@ -324,6 +311,87 @@ core copies. A flag carried back through a synchronizer then makes every ring no
 
 Clock gates use ``tpg_clock_gate`` with its test enable on ``scan_en``. They serve the window, the weight data
 registers, the phase registers and the configuration copies.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level's trees are built by the flow's clock tree stage from ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16``,
+with a ``sg13g2_buf_16`` at the root, at most 8 sinks a leaf buffer and a skew target of 0.15 ns. The clock pins
+have no input buffer, so each tree starts at its pin. Clock gates sit inside the trees, and the registers behind
+them are counted with the others. At the top, each strip's clock pin is a sink that the tree reaches early by
+the insertion delay of the strip's timing view, so that the strip's own tree brings its registers level with
+the top's.
+
+The figures below come from ``make clock-arrival`` on top_route6 / strip_route5, layout of commit f0f33d5. It
+reads each level's final database with the flow's extraction of the routed wires, one set of parasitics for all
+three corners, in functional mode. Arrival is taken midway between the early and late arrival, so it leaves out
+the 5% derate, and skew is the spread of that arrival over the level's own registers.
+
+=====  ========  ===================================  ==============================  ======  =====
+Level  Clock     Sinks                                Buffers                         Stages  Gates
+=====  ========  ===================================  ==============================  ======  =====
+strip  core_clk  1,433 registers, 4 SRAM clock pins   289 (29 x 16, 90 x 8, 140 x 4,  6       23
+                                                      30 x 2)
+strip  ring_clk  323 registers                        100 (20 x 16, 73 x 8, 2 x 4,    6       14
+                                                      5 x 2)
+top    core_clk  1,020 registers, 4 strip clock pins  176 (16 x 16, 27 x 8, 125 x 4,  11      2
+                                                      8 x 2)
+top    ring_clk  72 registers, 4 strip clock pins     36 (11 x 16, 2 x 8, 20 x 4,     11, 12  3
+                                                      3 x 2)
+=====  ========  ===================================  ==============================  ======  =====
+
+Buffers are counted by drive strength (29 x 16 is 29 of ``sg13g2_buf_16``). Stages are the buffers from the
+level's clock pin to a register. At the top, both trees reach every strip's clock pin after 6 stages.
+
+Arrival of the rising edge at each strip's clock pins, from the top's clock pins:
+
+======================  =========  =========  =========
+Pin                     Slow       Typical    Fast
+======================  =========  =========  =========
+``u_strip0/core_clk``   1.263 ns   0.886 ns   0.668 ns
+``u_strip1/core_clk``   1.171 ns   0.782 ns   0.560 ns
+``u_strip2/core_clk``   1.176 ns   0.820 ns   0.613 ns
+``u_strip3/core_clk``   1.170 ns   0.825 ns   0.624 ns
+``u_strip0/ring_clk``   1.225 ns   0.856 ns   0.640 ns
+``u_strip1/ring_clk``   1.239 ns   0.871 ns   0.655 ns
+``u_strip2/ring_clk``   1.309 ns   0.902 ns   0.663 ns
+``u_strip3/ring_clk``   1.312 ns   0.905 ns   0.667 ns
+======================  =========  =========  =========
+
+Insertion delay (lowest to highest, mean in parentheses) and skew at each level's own registers:
+
+================  ============================  ============================  ============================
+Level, clock      Slow                          Typical                       Fast
+================  ============================  ============================  ============================
+top, core_clk     2.184-2.385 (2.269), 0.201    1.478-1.612 (1.541), 0.134    1.067-1.159 (1.117), 0.091
+top, ring_clk     2.143-2.195 (2.163), 0.052    1.435-1.476 (1.450), 0.041    1.030-1.055 (1.039), 0.025
+strip, core_clk   0.974-1.098 (1.044), 0.124    0.634-0.711 (0.678), 0.077    0.439-0.488 (0.465), 0.049
+strip, ring_clk   1.005-1.063 (1.033), 0.058    0.645-0.687 (0.668), 0.042    0.436-0.463 (0.452), 0.026
+================  ============================  ============================  ============================
+
+All figures are in ns. The strip's SRAM clock pins see core_clk at 0.972 to 0.981 ns (slow), at the early end of
+its registers. A strip register thus sees core_clk about 2.14 to 2.36 ns after the top's pin at the slow corner,
+the sum of the two tables, against 2.18 to 2.39 ns at the top's own registers. The sum is an estimate, because
+the strip's tree was timed with the input slew of its own constraints. The top's core_clk skew of 0.201 ns at the
+slow corner is over the tree stage's 0.15 ns target: the clock tree stage reported 0.143 ns for the tree and
+expected routing to add up to 0.065 ns.
+
+The sign-off measures these trees its own way and on an earlier layout. Its figures from signoff3 (top_route5 /
+strip_route4, slow corner) are a clock latency of 2.34 ns and a skew of 0.250 ns at the top's registers, and
+1.14 ns and 0.076 ns in the strip.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the requirement's: the sample bus arrives 3.3 ns and ``bcr`` 4.2 ns after the clock, the
+trigger bus must leave 3.75 ns before the next edge, and the ring ports get half the ring period. The strip's
+budgets follow from the top's wires. The sample path runs from the top's pin across the band to the strip's pin
+and into the strip's input register in one cycle. Of the 8.333 ns, 3.3 ns lie outside the die and about 2.0 ns
+in the top's buffered wire (about 0.45 mm across the band for the bits under their own strip), so the strip's
+sample inputs are constrained at 5.3 ns, which leaves about 3.0 ns from the pin to the input register. The
+strip's registered outputs get 5.0 ns outside, for the top's wire to its input register in the band under the
+strip, and keep 3.3 ns for clock to output and the wire to the pin. The scan ports of a strip get half the core
+period plus 2.0 ns, since the top's scan pins sit on its left edge up to 3.5 mm away.
 
 Test
 ----
