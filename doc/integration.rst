@@ -205,8 +205,8 @@ clocked by ring_clk. Frames, node addresses, registers and the handshake are giv
 section Configuration ring. A frame returns on ``ring_out`` 7 ring cycles after it entered, and one frame
 every 86 ring cycles is accepted.
 
-Power
------
+Power over the workload
+-----------------------
 
 Over the testbench's sustained workload window at the typical corner, sign-off run signoff3 measured
 102.6 mW for the block on the layout top_route5 / strip_route4. The four strips take 91.7 mW of it (22.92 mW
