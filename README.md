@@ -88,14 +88,14 @@ each one runs.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review table (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review table (`design_review.rst`), integration notes for the chip team (`integration.rst`, with the pin tables that `make pin-table` generates) |
 | `rtl/` | SystemVerilog, one module per file; `tpg_pkg.sv` holds `N_MUL` |
 | `model/` | the reference model that the testbench uses |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | technology set-up and one Tcl script per layout stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the pin-table generator and the clock-arrival report (`make clock-arrival`) |
 | `signoff/` | sign-off configurations, the specification's locked limits, and `pending` |
 | `designs/` | the design descriptions that the sign-off reads |
 | `runs/` | run table, run records, layout pictures and report excerpts |
