@@ -50,6 +50,20 @@ def ordered(names, patterns):
     return result
 
 
+def top_pin_plan(names):
+    """The top's planned pin edges: sample bus, strobe and trigger bus on the bottom, the rest on the left."""
+    sample = sorted((n for n in names if n.startswith("sample_data")), key=bus_key)
+    trigger = sorted((n for n in names if n.startswith("trigger_data")), key=bus_key) + ["trigger_valid"]
+    bottom = sample + ["sample_strobe"] + trigger
+    left = ordered([n for n in names if n not in bottom], TOP_LEFT_ORDER)
+    return {"sample": sample, "trigger": trigger, "bottom": bottom, "left": left}
+
+
+def strip_pin_plan(names):
+    """The strip's planned pin edge: every pin on the bottom, in the order of STRIP_PIN_ORDER."""
+    return {"bottom": ordered(names, STRIP_PIN_ORDER), "left": []}
+
+
 def read_lef(paths):
     macros = {}
     for path in paths:
@@ -451,7 +465,7 @@ def check_strip(checks, layout, settings, macros, cells, pins, cell_area, macro_
                   f"units: the multiplier array's {len(ys)} registers centre in the middle half between the SRAM rows")
 
     checks.expect(len(pins) == 150, f"pins: 150 signal pins ({len(pins)} found)")
-    expected = ordered(pins.keys(), STRIP_PIN_ORDER)
+    expected = strip_pin_plan(pins.keys())["bottom"]
     checks.expect(len(expected) == len(pins), f"pins: every pin is in the planned order ({len(pins) - len(expected)} are not)")
     off_edge = [n for n, p in pins.items() if p["y"] is None or p["y"] > 1 * units]
     checks.expect(not off_edge, f"pins: all on the bottom edge ({len(off_edge)} elsewhere)")
@@ -519,9 +533,8 @@ def check_top(checks, layout, settings, macros, cells, pins, die_w, die_h):
         near = (centre >= edge) if side == "right" else (0 <= centre <= edge)
         checks.expect(bool(xs) and near, f"units: {prefix.rstrip('.')} at the {side} end ({len(xs)} cells)")
 
-    sample = sorted((n for n in pins if n.startswith("sample_data")), key=bus_key)
-    trigger = sorted((n for n in pins if n.startswith("trigger_data")), key=bus_key) + ["trigger_valid"]
-    bottom = sample + ["sample_strobe"] + trigger
+    plan = top_pin_plan(pins)
+    sample, trigger, bottom = plan["sample"], plan["trigger"], plan["bottom"]
     off = [n for n in bottom if n not in pins or pins[n]["y"] is None or pins[n]["y"] > units]
     checks.expect(len(sample) == 208 and not off, f"pins: sample bus, strobe and trigger bus on the bottom edge ({len(off)} off)")
     if off:
@@ -532,7 +545,7 @@ def check_top(checks, layout, settings, macros, cells, pins, die_w, die_h):
     checks.expect(under, "pins: each strip's sample bits lie under that strip")
     right_end = min(pins[n]["x"] for n in trigger) >= die[2] - 0.05 * (die[2] - die[0])
     checks.expect(right_end, "pins: trigger bus at the right end of the bottom edge")
-    left = ordered([n for n in pins if n not in bottom], TOP_LEFT_ORDER)
+    left = plan["left"]
     checks.expect(len(left) + len(bottom) == len(pins), f"pins: every other pin is planned for the left edge ({len(pins) - len(left) - len(bottom)} not)")
     on_left = all(pins[n]["x"] is not None and pins[n]["x"] <= units for n in left)
     checks.expect(on_left, "pins: clocks, resets, bcr, ring, test and scan ports on the left edge")
