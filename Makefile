@@ -176,9 +176,10 @@ clean-top:
 
 include ci.mk
 include scripts/checks.mk
+include scripts/views.mk
 
-# Sign-off: every level rebuilt to GDS, the sign-off of the strip and then of the top, each a whole run,
-# then the project's own checks. OWN_CHECKS names the make targets of those checks; every one runs, and
+# Sign-off: every level rebuilt to GDS and its hand-off views written, the sign-off of the strip and then of
+# the top, each a whole run, then the project's own checks, the views' among them. OWN_CHECKS names the make targets of those checks; every one runs, and
 # the target fails if any run or check failed.
 OWN_CHECKS ?=
 SIGNOFF_JOBS ?= 8
@@ -191,7 +192,7 @@ layouts:
 
 # The sign-off runs stand on a line of their own, without $(MAKE), so that make -n prints them and runs
 # nothing.
-signoff: layouts
+signoff: layouts view-files
 	@mkdir -p build/signoff; rm -f build/signoff/failed.txt; \
 	signoff run signoff/tpg_strip.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_strip || echo tpg_strip >> build/signoff/failed.txt; \
 	signoff run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_top || echo tpg_top >> build/signoff/failed.txt

@@ -1,0 +1,86 @@
+# Hand-off views of both levels for chip integration, all in $(VIEWS), and their checks
+
+VIEW_LEVELS := tpg_strip tpg_top
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_FILES := $(foreach level,$(VIEW_LEVELS),$(VIEWS)/$(level).gds $(VIEWS)/$(level).lef $(VIEWS)/$(level).v \
+                $(VIEWS)/$(level).pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level).$(corner).lib \
+                $(VIEWS)/$(level).$(corner).spef) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(level).$(mode).sdc))
+VIEW_CHECKS := build/checks/views
+ifeq ($(CHECK_STAGE),final)
+OWN_CHECKS += check-views
+endif
+
+.PHONY: views view-files check-views check-views-lef check-views-liberty check-views-withdrawn FORCE
+
+# The routed levels first, then each view from them, then the manifest
+view-files: layouts
+	$(MAKE) --no-print-directory $(VIEWS)/MANIFEST.tsv
+
+views: view-files
+	$(MAKE) --no-print-directory check-views
+
+$(VIEWS)/MANIFEST.tsv: $(VIEW_FILES) scripts/views_manifest.py FORCE
+	python3 scripts/views_manifest.py --out $@ $(VIEW_FILES)
+
+# Layouts
+$(VIEWS)/tpg_strip.gds: $(STRIP)/final.gds
+	cp $< $@
+$(VIEWS)/tpg_top.gds: $(TOP)/final.gds
+	cp $< $@
+
+# The strip's abstract stage writes its LEF and the typ and fast views with the slow one.
+$(VIEWS)/tpg_strip.lef $(VIEWS)/tpg_strip.typ.lib $(VIEWS)/tpg_strip.fast.lib: $(VIEWS)/tpg_strip.slow.lib ;
+
+# The top's abstract and timing views, one session per corner
+TOP_VIEW_INPUTS := $(TOP)/final.odb flow/tpg_top/abstract.tcl flow/lib.tcl $(TOP_SDC) \
+                   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tpg_strip.$(corner).lib)
+$(VIEWS)/tpg_top.lef $(VIEWS)/tpg_top.slow.lib $(VIEWS)/tpg_top.typ.lib $(VIEWS)/tpg_top.fast.lib &: $(TOP_VIEW_INPUTS)
+	$(call layout_stage,$(top_env) CORNER=fast VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP)/logs/12_abstract_fast.log)
+	$(call layout_stage,$(top_env) CORNER=typ VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP)/logs/12_abstract_typ.log)
+	$(call layout_stage,$(top_env) CORNER=slow VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP)/logs/12_abstract_slow.log)
+
+# Netlists and parasitics. The kit's extraction rules are nominal only: each level is extracted once and
+# that extraction is written under each corner's name, unscaled (see the manifest's notes).
+$(VIEWS)/tpg_strip.v $(VIEWS)/tpg_strip.pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tpg_strip.$(corner).spef) &: \
+        $(STRIP)/final.odb flow/handoff.tcl flow/lib.tcl flow/wire_rc.tcl
+	$(call layout_stage,$(strip_env) VIEWS_DIR=$(VIEWS),flow/handoff.tcl,$(STRIP)/logs/13_handoff.log)
+$(VIEWS)/tpg_top.v $(VIEWS)/tpg_top.pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tpg_top.$(corner).spef) &: \
+        $(TOP)/final.odb $(VIEWS)/tpg_strip.slow.lib flow/handoff.tcl flow/lib.tcl flow/wire_rc.tcl
+	$(call layout_stage,$(top_env) VIEWS_DIR=$(VIEWS),flow/handoff.tcl,$(TOP)/logs/13_handoff.log)
+
+# Plain SDC of each mode, with the three corners loaded and the parasitics read
+view_sdc = $(call layout_stage,$(2) CORNERS="$(VIEW_CORNERS)" SPEF=$(VIEWS)/$(1).typ.spef SDC_FILE=constraints/$(1).$(3).sdc \
+           SDC_OUT=$(VIEWS)/$(1).$(3).sdc,flow/handoff_sdc.tcl,$(4)/logs/13_sdc_$(3).log)
+$(VIEWS)/tpg_strip.%.sdc: $(STRIP)/final.odb $(VIEWS)/tpg_strip.typ.spef constraints/tpg_strip.sdc constraints/tpg_strip.%.sdc flow/handoff_sdc.tcl
+	$(call view_sdc,tpg_strip,$(strip_env),$*,$(STRIP))
+$(VIEWS)/tpg_top.%.sdc: $(TOP)/final.odb $(VIEWS)/tpg_top.typ.spef constraints/tpg_top.sdc constraints/tpg_top.%.sdc flow/handoff_sdc.tcl \
+                        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tpg_strip.$(corner).lib)
+	$(call view_sdc,tpg_top,$(top_env),$*,$(TOP))
+
+# Checks of the views: every check runs, and the target fails if one failed
+check-views:
+	$(SUBMAKE) check-views-lef check-views-liberty check-views-withdrawn
+
+# LEF pins against the final netlists' ports and the floorplan's pin edges
+check-views-lef:
+	status=0; for level in $(VIEW_LEVELS); do \
+	    python3 scripts/check_block_lef.py --level $$level --lef $(VIEWS)/$$level.lef \
+	        --netlist $(VIEWS)/$$level.v --pg-netlist $(VIEWS)/$$level.pg.v || status=1; \
+	done; exit $$status
+
+# Each Liberty view read back by the timer alone; a warning fails it
+check-views-liberty:
+	@mkdir -p $(VIEW_CHECKS); status=0; for level in $(VIEW_LEVELS); do for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEW_CHECKS)/liberty_$${level}_$$corner.log; \
+	    env LIBERTY=$(VIEWS)/$$level.$$corner.lib LEVEL=$$level LEF=$(VIEWS)/$$level.lef \
+	        sta -threads 4 -no_splash -exit scripts/check_liberty.tcl > $$log 2>&1 || status=1; \
+	    if grep -qiE "warning|error" $$log; then grep -iE "warning|error" $$log | head -5; echo "FAIL  $$log has warnings or errors"; status=1; fi; \
+	    grep -E "^(PASS|FAIL)" $$log || { echo "FAIL  $$log has no verdict"; status=1; }; \
+	done; done; exit $$status
+
+# No withdrawn SRAM in any file handed over, GDS cell names included
+check-views-withdrawn:
+	python3 scripts/check_withdrawn.py $(VIEWS)
+
+FORCE:

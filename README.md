@@ -77,7 +77,8 @@ What is open (see `signoff/pending` and `runs/`):
 | `bash .ci/run` | CI: installs what it needs and runs `make ci` |
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top, lock, design and bench of the strip, the strip's flow gate (through scan stitching, gate checks, equivalence of the stitched netlist with the RTL, floorplan and scan check), and the early sign-off of both placed levels; ends with `ci: N passed, N failed` |
 | `make all` | synthesis and layout of both levels through placement |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off of the strip and of the top and the project's own checks |
+| `make views` | the hand-off set of both levels in `build/views` (GDS, LEF, Liberty and SPEF at slow, typ and fast, netlists with and without supplies, SDC of each mode) with `MANIFEST.tsv`, then their checks (`make check-views`) |
+| `make signoff` | every level from a clean checkout to GDS and its hand-off views, then the sign-off of the strip and of the top and the project's own checks |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) before the first build.
 The flow needs the installed sign-off command `signoff` (version 1.6d), OpenROAD, Verilator and the IHP SG13G2
