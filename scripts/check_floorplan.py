@@ -16,6 +16,10 @@ CLOCK_GATES = re.compile(r"^sg13g2_(s?lgcp)_")
 PASS_ON = re.compile(r"^sg13g2_(buf_|dlygate)")
 # filler and decap cells of the routed layout, which the utilization leaves out
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap)_")
+# Macros and rows keep one row (3.78 um) from the lower and upper edges, and rows one site from the sides, so
+# that no rail, via stack or strap reaches past the outline.
+EDGE_ROW_UM = 3.78
+EDGE_SITE_UM = 0.48
 STRIP_PIN_ORDER = ["sample_data*", "sample_strobe", "core_clk", "core_rst_n", "ring_clk", "ring_rst_n", "ring_in",
                    "ring_out", "scan_en", "test_mode", "scan_in*", "scan_out*", "energy*", "above_threshold*",
                    "fit_valid", "phase*"]
@@ -99,6 +103,10 @@ def read_def(path):
     def section(name):
         match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
         return match.group(1) if match else ""
+
+    # ROW name site x y orient DO columns BY rows STEP step_x step_y
+    design["rows"] = [(int(x), int(y), int(x) + int(count) * int(step), int(y))
+                      for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
 
     design["components"] = {}
     for entry in section("COMPONENTS").split(";"):
@@ -381,6 +389,7 @@ def main():
 
     max_layer = settings.get("routing_layers", "").split()
     if args.level == "tpg_strip":
+        check_rows(checks, layout)
         check_strip(checks, layout, settings, macros, cells, signal_pins, cell_area, macro_area, die_w, die_h)
         checks.expect(max_layer[-1:] == ["Metal5"], f"routing layers: signals end on Metal5 (flow sets {' '.join(max_layer)})")
         check_chains(checks, layout, [0, 1, 2, 3], [])
@@ -390,6 +399,7 @@ def main():
             for chain in range(4):
                 links.append((f"scan_in[{4 * strip + chain}]", f"u_strip{strip}", f"scan_in[{chain}]"))
                 links.append((f"scan_out[{4 * strip + chain}]", f"u_strip{strip}", f"scan_out[{chain}]"))
+        check_rows(checks, layout)
         check_top(checks, layout, settings, macros, cells, signal_pins, die_w, die_h)
         checks.expect(max_layer[-1:] == ["TopMetal1"], f"routing layers: signals end on TopMetal1 (flow sets {' '.join(max_layer)})")
         check_chains(checks, layout, [16, 17], links)
@@ -401,6 +411,17 @@ def main():
     verdict = "FAIL" if checks.failures else "PASS"
     print(f"check_floorplan: {verdict}, {len(checks.passes)} passed, {len(checks.failures)} failed ({args.level}, {def_file})")
     return 1 if checks.failures else 0
+
+
+def check_rows(checks, layout):
+    units = layout.units
+    die = layout.design["die"]
+    rows = layout.design["rows"]
+    row, site = round(EDGE_ROW_UM * units), round(EDGE_SITE_UM * units)
+    outside = [r for r in rows if r[0] < die[0] + site or r[2] > die[2] - site or r[1] < die[1] + row
+               or r[3] + row > die[3] - row]
+    checks.expect(bool(rows) and not outside,
+                  f"rows: {len(rows)} rows, each a row from the lower and upper edges and a site from the sides ({len(outside)} closer)")
 
 
 def check_strip(checks, layout, settings, macros, cells, pins, cell_area, macro_area, die_w, die_h):
@@ -425,8 +446,9 @@ def check_strip(checks, layout, settings, macros, cells, pins, cell_area, macro_
         b = layout.design["components"][banks[("b", half)]]
         abox = layout.box(banks[("a", half)])
         bbox = layout.box(banks[("b", half)])
-        checks.expect(a["orient"] == "FS" and abox[1] == die[1], f"macros: bank A {half} along the bottom edge, mirrored (MX), pins up ({a['orient']})")
-        checks.expect(b["orient"] == "N" and bbox[3] == die[3], f"macros: bank B {half} along the top edge in R0, pins down ({b['orient']})")
+        edge = round(EDGE_ROW_UM * units)
+        checks.expect(a["orient"] == "FS" and abox[1] == die[1] + edge, f"macros: bank A {half} along the bottom edge, a row inside it, mirrored (MX), pins up ({a['orient']})")
+        checks.expect(b["orient"] == "N" and bbox[3] == die[3] - edge, f"macros: bank B {half} along the top edge, a row inside it, in R0, pins down ({b['orient']})")
     left = layout.box(banks[("a", "lo")])
     right = layout.box(banks[("a", "hi")])
     gap = ((left[2], 0, right[0], left[3] + float(settings.get("macro_halo_um", "0")) * units))
@@ -497,7 +519,8 @@ def check_top(checks, layout, settings, macros, cells, pins, die_w, die_h):
     if not checks.expect(sorted(strips) == [0, 1, 2, 3], "macros: u_strip0 to u_strip3"):
         return
     boxes = [layout.box(strips[s]) for s in range(4)]
-    checks.expect(all(b[3] == die[3] and b[1] == boxes[0][1] for b in boxes), "strips: side by side along the top edge")
+    edge = round(EDGE_ROW_UM * units)
+    checks.expect(all(b[3] == die[3] - edge and b[1] == boxes[0][1] for b in boxes), "strips: side by side along the top edge, a row inside it")
     checks.expect(all(boxes[s][2] <= boxes[s + 1][0] for s in range(3)), "strips: in channel order, u_strip0 at the left")
     halo = float(settings.get("macro_halo_um", "0")) * units
     for s in range(3):

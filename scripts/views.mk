@@ -11,7 +11,7 @@ ifeq ($(CHECK_STAGE),final)
 OWN_CHECKS += check-views
 endif
 
-.PHONY: views view-files check-views check-views-lef check-views-liberty check-views-withdrawn FORCE
+.PHONY: views view-files check-views check-views-lef check-views-liberty check-views-withdrawn check-views-outline FORCE
 
 # The routed levels first, then each view from them, then the manifest
 view-files: layouts
@@ -60,7 +60,7 @@ $(VIEWS)/tpg_top.%.sdc: $(TOP)/final.odb $(VIEWS)/tpg_top.typ.spef constraints/t
 
 # Checks of the views: every check runs, and the target fails if one failed
 check-views:
-	$(SUBMAKE) check-views-lef check-views-liberty check-views-withdrawn
+	$(SUBMAKE) check-views-lef check-views-liberty check-views-withdrawn check-views-outline
 
 # LEF pins against the final netlists' ports and the floorplan's pin edges
 check-views-lef:
@@ -82,5 +82,12 @@ check-views-liberty:
 # No withdrawn SRAM in any file handed over, GDS cell names included
 check-views-withdrawn:
 	python3 scripts/check_withdrawn.py $(VIEWS)
+
+# Every layer of each level's GDS inside the outline of its LEF, where the chip's wiring may run right up to it
+check-views-outline:
+	test -n "$(PYTHON_EXE)" || { echo "FAIL  PYTHON_EXE names no Python with the layout module"; exit 2; }
+	status=0; for level in $(VIEW_LEVELS); do \
+	    $(PYTHON_EXE) scripts/check_gds_outline.py --gds $(VIEWS)/$$level.gds --lef $(VIEWS)/$$level.lef --cell $$level || status=1; \
+	done; exit $$status
 
 FORCE:
