@@ -1,25 +1,48 @@
-# CI: the sign-off's function checks, the flow gate of the strip, and the early sign-off of both levels.
-# Each step runs on its own; the last line counts them.
-CI_STEPS := ci-function-top ci-function-strip ci-flow ci-early-strip ci-early-top
+# CI: the sign-off's function checks of both levels, the flow gate of the strip, and the early sign-off of
+# both levels. Each step runs on its own; the last line counts them.
+CI_SIDE_BY_SIDE := ci-function-top ci-function-strip
+CI_STEPS := ci-flow ci-early-strip ci-early-top
+CI_LOGS := build/ci
 SIGNOFF_CORES := 8
 
-.PHONY: ci $(CI_STEPS)
+# The two function steps run together and share the machine's 15 cores.
+FUNCTION_CORES_TOP := 8
+FUNCTION_CORES_STRIP := 7
 
+.PHONY: ci ci-function-top ci-function-strip ci-early-strip ci-early-top
+
+# A side-by-side step writes its output and its exit status to files, which are printed once both have
+# ended. A step that leaves no status has not run, and counts as failed.
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
+	echo "ci: $(CI_SIDE_BY_SIDE) side by side"; \
+	for step in $(CI_SIDE_BY_SIDE); do \
+	    rm -f $(CI_LOGS)/$$step.log $(CI_LOGS)/$$step.status; \
+	    { start=$$(date +%s); $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; \
+	      echo "$$? $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$step.status; } & \
+	done; \
+	wait; \
+	for step in $(CI_SIDE_BY_SIDE); do \
+	    cat $(CI_LOGS)/$$step.log; \
+	    read status seconds < $(CI_LOGS)/$$step.status || status=missing; \
+	    if [ "$$status" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed, $$seconds s"; \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED (exit $$status)"; fi; \
+	done; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed, $$(( $$(date +%s) - start )) s"; \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Testbench on the RTL, its coverage and its mutants; the strip is tested where it stands in the top
+# Testbench on the RTL, its coverage and its mutants. The strip is tested where it stands in the top, with
+# the mutants of its own draw in all four strips.
 ci-function-top:
-	signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
+	signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_TOP) --out build/signoff/ci_top
 
 ci-function-strip:
-	signoff run signoff/tpg_strip.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_strip
+	signoff run signoff/tpg_strip.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_STRIP) --out build/signoff/ci_strip
 
 # Constraints and taps of each level on its placed design
 ci-early-strip: place-strip

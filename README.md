@@ -75,7 +75,7 @@ What is open (see `signoff/pending` and `runs/`):
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | CI: installs what it needs and runs `make ci` |
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top, lock, design and bench of the strip, the strip's flow gate (through scan stitching, gate checks, equivalence of the stitched netlist with the RTL, floorplan and scan check), and the early sign-off of both placed levels; ends with `ci: N passed, N failed` |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top and of the strip, the two levels side by side on 8 and 7 cores, then the strip's flow gate (through scan stitching, gate checks, equivalence of the stitched netlist with the RTL, floorplan and scan check), and the early sign-off of both placed levels; ends with `ci: N passed, N failed` |
 | `make all` | synthesis and layout of both levels through placement |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off of the strip and of the top and the project's own checks |
 
