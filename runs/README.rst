@@ -42,6 +42,7 @@ Records of the runs that decided something:
 - ``signoff3.rst``: whole runs of both levels built from the frozen RTL.
 - ``first_synthesis.rst``, ``mutants1.rst`` and ``mutants2.rst``: the choice of N_MUL, and the mutant draws,
   their survivors and coverage.
+- ``ci_mutants.rst``: both levels' mutant draws and coverage in CI, and the survivors of those draws.
 
 ``signoff.csv`` is written by the sign-off command itself (``signoff run ... --record``) and holds the figures
 that its record check compares later runs with.

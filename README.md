@@ -39,7 +39,7 @@ router's own extraction; everything else is the sign-off command's or, where nam
 | Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | routing check passes at both levels | signoff3 |
 | Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 547 and 545 at the top; every chain flushed | own check, top_route5 |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.6% branches (top), 99.3% (strip) | signoff3 |
-| Mutants | 26 of 30 and 14 of 20 | strip 27 and 19 (bench of db63262; 25 of 30 in the strip's whole run, bench of a8b476d); top 28 and 19 (seed 1); seed 2 gave 29 of 30 with the bench of db63262 (mutants2) | strip_bench3, signoff3 |
+| Mutants | 26 of 30 and 14 of 20 | strip 27 and 19 (bench of db63262; 25 of 30 in the strip's whole run, bench of a8b476d); top 28 and 19 (seed 1); seed 2 gave 29 of 30 with the bench of db63262 (mutants2); CI draws: strip 27 and 19, top 28 and 19 | strip_bench3, signoff3; ci_mutants |
 
 
 ## Status
@@ -66,7 +66,8 @@ What is open (see `signoff/pending` and `runs/`):
 - Mutants: the strip's whole run (signoff3) missed the bar with 25 of 30 caught; the bench was then extended
   (db63262) and catches 27 of 30, but a whole run with it was stopped by the machine's memory limit before its
   RTL check ended (`runs/signoff3.rst`). Survivors that no port-level test can see are explained in
-  `runs/mutants1.rst` and `runs/mutants2.rst`.
+  `runs/mutants1.rst` and `runs/mutants2.rst`. CI runs both levels' draws, and its seven survivors are those
+  explained there (`runs/ci_mutants.rst`).
 - Hold margins are thin in places: +0.007 ns in flat timing (shift, fast) on a top-level path between the ring
   and core domains' registers of the configuration transfer.
 
