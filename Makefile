@@ -200,6 +200,9 @@ include scripts/views.mk
 # the target fails if any run or check failed.
 OWN_CHECKS ?=
 SIGNOFF_JOBS ?= 8
+# RELEASE=1 applies the command's release bars (nothing may be open); RECORD=1 writes the runs' figures
+# into runs/signoff.csv, to be committed after a change that moves them.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 .PHONY: signoff layouts
 layouts:
@@ -211,8 +214,8 @@ layouts:
 # nothing.
 signoff: layouts view-files
 	@mkdir -p build/signoff; rm -f build/signoff/failed.txt; \
-	signoff run signoff/tpg_strip.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_strip || echo tpg_strip >> build/signoff/failed.txt; \
-	signoff run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/tpg_top || echo tpg_top >> build/signoff/failed.txt
+	signoff run signoff/tpg_strip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tpg_strip || echo tpg_strip >> build/signoff/failed.txt; \
+	signoff run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tpg_top || echo tpg_top >> build/signoff/failed.txt
 	@for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || echo $$check >> build/signoff/failed.txt; \
 	done
