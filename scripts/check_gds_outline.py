@@ -30,13 +30,15 @@ def main():
         print(f"FAIL  {args.gds} has no cell {args.cell}")
         return 2
 
+    # compared in database units, since the outline in micrometres carries rounding
+    right, top = round(width / layout.dbu), round(height / layout.dbu)
     outside = []
     for index in layout.layer_indexes():
-        box = cell.dbbox_per_layer(index)
+        box = cell.bbox_per_layer(index)
         if box.empty():
             continue
-        if box.left < 0 or box.bottom < 0 or box.right > width or box.top > height:
-            outside.append(f"{layout.get_info(index)} {box}")
+        if box.left < 0 or box.bottom < 0 or box.right > right or box.top > top:
+            outside.append(f"{layout.get_info(index)} {cell.dbbox_per_layer(index)}")
     for line in outside:
         print(f"      outside: {line}")
     verdict = "FAIL" if outside else "PASS"
