@@ -96,21 +96,21 @@ late 1.05). Each clock enters at its left-edge pin with no input buffer and driv
 the top reaches the strips' clock pins, and each strip has its own tree behind its pin.
 
 The insertion delay below runs from the clock pin of the block to the clock pins of its registers, midway
-between the early and late arrival. It comes from ``make clock-arrival`` on top_route6 / strip_route5, with
-the flow's extraction of the routed wires, one set of parasitics for all corners.
+between the early and late arrival. It comes from ``make clock-arrival`` on top_route7 / strip_route6, flow of
+commit 47590c8, with the flow's extraction of the routed wires, one set of parasitics for all corners.
 
 =================================  ===============  ===============  ===============
 Insertion delay                    Slow             Typical          Fast
 =================================  ===============  ===============  ===============
-core_clk, top's registers          2.184-2.385 ns   1.478-1.612 ns   1.067-1.159 ns
-core_clk, strip clock pins         1.170-1.263 ns   0.782-0.886 ns   0.560-0.668 ns
-core_clk, within a strip           0.974-1.098 ns   0.634-0.711 ns   0.439-0.488 ns
-ring_clk, top's registers          2.143-2.195 ns   1.435-1.476 ns   1.030-1.055 ns
-ring_clk, strip clock pins         1.225-1.312 ns   0.856-0.905 ns   0.640-0.667 ns
-ring_clk, within a strip           1.005-1.063 ns   0.645-0.687 ns   0.436-0.463 ns
+core_clk, top's registers          2.183-2.315 ns   1.458-1.549 ns   1.035-1.102 ns
+core_clk, strip clock pins         1.058-1.071 ns   0.704-0.736 ns   0.495-0.541 ns
+core_clk, within a strip           1.070-1.192 ns   0.699-0.773 ns   0.489-0.532 ns
+ring_clk, top's registers          2.110-2.158 ns   1.406-1.433 ns   0.995-1.006 ns
+ring_clk, strip clock pins         1.134-1.231 ns   0.778-0.842 ns   0.575-0.615 ns
+ring_clk, within a strip           0.996-1.038 ns   0.639-0.671 ns   0.431-0.456 ns
 =================================  ===============  ===============  ===============
 
-At the slow corner a strip's registers thus see core_clk 2.14 to 2.36 ns after the block's pin, the sum of the
+At the slow corner a strip's registers thus see core_clk 2.13 to 2.26 ns after the block's pin, the sum of the
 two rows, close to the range of the top's own registers. The sum is an estimate, since the strip's
 tree was timed with its own pin's input slew. The trees themselves are described in *Waiheke-TPG
 specification*, section Clock trees.

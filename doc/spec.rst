@@ -322,7 +322,7 @@ them are counted with the others. At the top, each strip's clock pin is a sink t
 the insertion delay of the strip's timing view, so that the strip's own tree brings its registers level with
 the top's.
 
-The figures below come from ``make clock-arrival`` on top_route6 / strip_route5, layout of commit f0f33d5. It
+The figures below come from ``make clock-arrival`` on top_route7 / strip_route6, flow of commit 47590c8. It
 reads each level's final database with the flow's extraction of the routed wires, one set of parasitics for all
 three corners, in functional mode. Arrival is taken midway between the early and late arrival, so it leaves out
 the 5% derate, and skew is the spread of that arrival over the level's own registers.
@@ -330,32 +330,33 @@ the 5% derate, and skew is the spread of that arrival over the level's own regis
 =====  ========  ===================================  ==============================  ======  =====
 Level  Clock     Sinks                                Buffers                         Stages  Gates
 =====  ========  ===================================  ==============================  ======  =====
-strip  core_clk  1,433 registers, 4 SRAM clock pins   289 (29 x 16, 90 x 8, 140 x 4,  6       23
-                                                      30 x 2)
-strip  ring_clk  323 registers                        100 (20 x 16, 73 x 8, 2 x 4,    6       14
-                                                      5 x 2)
-top    core_clk  1,020 registers, 4 strip clock pins  176 (16 x 16, 27 x 8, 125 x 4,  11      2
-                                                      8 x 2)
-top    ring_clk  72 registers, 4 strip clock pins     36 (11 x 16, 2 x 8, 20 x 4,     11, 12  3
+strip  core_clk  1,433 registers, 4 SRAM clock pins   274 (37 x 16, 107 x 8,          7       23
+                                                      111 x 4, 19 x 2)
+strip  ring_clk  323 registers                        103 (20 x 16, 62 x 8, 18 x 4,   6       14
                                                       3 x 2)
+top    core_clk  1,020 registers, 4 strip clock pins  185 (15 x 16, 25 x 8, 126 x 4,  11      2
+                                                      19 x 2)
+top    ring_clk  72 registers, 4 strip clock pins     31 (12 x 16, 7 x 8, 10 x 4,     11      3
+                                                      2 x 2)
 =====  ========  ===================================  ==============================  ======  =====
 
-Buffers are counted by drive strength (29 x 16 is 29 of ``sg13g2_buf_16``). Stages are the buffers from the
-level's clock pin to a register. At the top, both trees reach every strip's clock pin after 6 stages.
+Buffers are counted by drive strength (37 x 16 is 37 of ``sg13g2_buf_16``). Stages are the buffers from the
+level's clock pin to a register. In the strip, core_clk reaches the SRAM clock pins after 6 stages. At the top,
+core_clk reaches every strip's clock pin after 5 stages and ring_clk after 6.
 
 Arrival of the rising edge at each strip's clock pins, from the top's clock pins:
 
 ======================  =========  =========  =========
 Pin                     Slow       Typical    Fast
 ======================  =========  =========  =========
-``u_strip0/core_clk``   1.263 ns   0.886 ns   0.668 ns
-``u_strip1/core_clk``   1.171 ns   0.782 ns   0.560 ns
-``u_strip2/core_clk``   1.176 ns   0.820 ns   0.613 ns
-``u_strip3/core_clk``   1.170 ns   0.825 ns   0.624 ns
-``u_strip0/ring_clk``   1.225 ns   0.856 ns   0.640 ns
-``u_strip1/ring_clk``   1.239 ns   0.871 ns   0.655 ns
-``u_strip2/ring_clk``   1.309 ns   0.902 ns   0.663 ns
-``u_strip3/ring_clk``   1.312 ns   0.905 ns   0.667 ns
+``u_strip0/core_clk``   1.069 ns   0.713 ns   0.501 ns
+``u_strip1/core_clk``   1.058 ns   0.704 ns   0.495 ns
+``u_strip2/core_clk``   1.068 ns   0.723 ns   0.522 ns
+``u_strip3/core_clk``   1.071 ns   0.736 ns   0.541 ns
+``u_strip0/ring_clk``   1.230 ns   0.841 ns   0.615 ns
+``u_strip1/ring_clk``   1.231 ns   0.842 ns   0.615 ns
+``u_strip2/ring_clk``   1.134 ns   0.778 ns   0.575 ns
+``u_strip3/ring_clk``   1.151 ns   0.799 ns   0.595 ns
 ======================  =========  =========  =========
 
 Insertion delay (lowest to highest, mean in parentheses) and skew at each level's own registers:
@@ -363,18 +364,17 @@ Insertion delay (lowest to highest, mean in parentheses) and skew at each level'
 ================  ============================  ============================  ============================
 Level, clock      Slow                          Typical                       Fast
 ================  ============================  ============================  ============================
-top, core_clk     2.184-2.385 (2.269), 0.201    1.478-1.612 (1.541), 0.134    1.067-1.159 (1.117), 0.091
-top, ring_clk     2.143-2.195 (2.163), 0.052    1.435-1.476 (1.450), 0.041    1.030-1.055 (1.039), 0.025
-strip, core_clk   0.974-1.098 (1.044), 0.124    0.634-0.711 (0.678), 0.077    0.439-0.488 (0.465), 0.049
-strip, ring_clk   1.005-1.063 (1.033), 0.058    0.645-0.687 (0.668), 0.042    0.436-0.463 (0.452), 0.026
+top, core_clk     2.183-2.315 (2.241), 0.132    1.458-1.549 (1.496), 0.091    1.035-1.102 (1.062), 0.067
+top, ring_clk     2.110-2.158 (2.140), 0.048    1.406-1.433 (1.421), 0.027    0.995-1.006 (1.000), 0.010
+strip, core_clk   1.070-1.192 (1.141), 0.122    0.699-0.773 (0.740), 0.075    0.489-0.532 (0.510), 0.043
+strip, ring_clk   0.996-1.038 (1.018), 0.041    0.639-0.671 (0.658), 0.032    0.431-0.456 (0.446), 0.026
 ================  ============================  ============================  ============================
 
-All figures are in ns. The strip's SRAM clock pins see core_clk at 0.972 to 0.981 ns (slow), at the early end of
-its registers. A strip register thus sees core_clk about 2.14 to 2.36 ns after the top's pin at the slow corner,
-the sum of the two tables, against 2.18 to 2.39 ns at the top's own registers. The sum is an estimate, because
-the strip's tree was timed with the input slew of its own constraints. The top's core_clk skew of 0.201 ns at the
-slow corner is over the tree stage's 0.15 ns target: the clock tree stage reported 0.143 ns for the tree and
-expected routing to add up to 0.065 ns.
+All figures are in ns. The strip's SRAM clock pins see core_clk at 0.955 to 0.965 ns (slow), one stage and about
+0.11 ns ahead of its earliest register. A strip register thus sees core_clk about 2.13 to 2.26 ns after the
+top's pin at the slow corner, the sum of the two tables, against 2.18 to 2.32 ns at the top's own registers. The
+sum is an estimate, because the strip's tree was timed with the input slew of its own constraints. Every skew
+above is within the tree stage's target of 0.15 ns.
 
 The sign-off measures these trees its own way and on an earlier layout. Its figures from signoff3 (top_route5 /
 strip_route4, slow corner) are a clock latency of 2.34 ns and a skew of 0.250 ns at the top's registers, and
