@@ -415,42 +415,52 @@ appears in no list that the flow reads, and the build fails on any instance of i
 Floorplans
 ----------
 
+At both levels the core keeps one row (3.78 um) from the die's lower and upper edges and one site (0.48 um)
+from its left and right edges. The chip's wiring may run right up to the block, so no rail, via stack, well or
+strap may reach past the outline. With a core that filled the die, the Metal1 rails of the edge rows lay half
+outside it, the via stacks on those rails carried the TopMetal1 straps past it, and the end cells' wells reached
+past the sides. The SRAMs and the strips keep the same row from the edges that they face.
+
 Strip
 ~~~~~
 
-The strip is a tall rectangle. Bank B sits along the top edge in R0, its pins facing down. Bank A sits along the
-bottom edge in MX, its pins facing up, with its two macros apart by an I/O gap of about 75 um through which all
-150 signal pins reach the logic. The gap holds no cells. The logic lies between the two macro rows, each bank's
-data registers along its pin edge and the multiplier array between them. Signals route on Metal1 to Metal5. The
-grid has Metal1 rails, TopMetal1 straps over the whole strip, and Metal5 straps across the SRAMs that cross their
-Metal4 supply pins. The strip's supply pins are on TopMetal1.
+The strip is a tall rectangle. Bank B stands in R0 one row below the top edge, its pins facing down. Bank A
+stands in MX one row above the bottom edge (y = 3.78 um), its pins facing up, with its two macros apart by an
+I/O gap of about 75 um through which all 150 signal pins reach the logic. The gap holds no cells. The logic
+lies between the two macro rows, each bank's data registers along its pin edge and the multiplier array between
+them. Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps over the whole strip, and
+Metal5 straps across the SRAMs that cross their Metal4 supply pins. The strip's supply pins are on TopMetal1.
 
 The strip's outline follows from its first synthesis at ``N_MUL`` = 13. The width is set by the two macros of a
-row and the gap, and the height by the starting utilization of 53%, counted as cells and macros over the core:
+row and the gap, and the height by the starting utilization of 53%, counted as cells and macros over the
+outline:
 
 ==============================================  =================  =================
 Quantity                                        Plan               Built
 ==============================================  =================  =================
 SRAM area, 4 x 416.64 x 191.34 um               318,880 um2        318,880 um2
 Standard-cell area at synthesis                 about 280,000 um2  233,140 um2
-Core at 53%, (cells + macros) / core            about 1,130,000    1,041,550 um2
+Outline at 53%, (cells + macros) / outline      about 1,130,000    1,041,550 um2
 Width, 2 x 416.64 + 75 + margins                about 928 um       928.32 um
-Height, core area / width                       about 1,220 um     1,122.66 um
+Height, outline area / width, whole rows        about 1,220 um     1,122.66 um
 ==============================================  =================  =================
 
-The built width is 2 x 416.64 um of macros, the 75.00 um gap and 10.02 um at each side for the macros' halo
-and the grid. Placement, the clock tree and repair then add cells, so the placed utilization is higher than
-the starting one.
+The built width is 2 x 416.64 um of macros, the 75.00 um gap, 10.00 um at the left side and 10.04 um at the
+right for the macros' halo and the grid. The outline was fixed before the core kept its margins, so the
+utilization is counted over the outline. Over the core, 927.36 x 1,115.10 um (1,034,100 um2), the same cells
+and macros start at 53.4% (floorplan of strip_route6). Placement, the clock tree and repair then add cells, so
+the placed utilization is higher than the starting one.
 
 Top
 ~~~
 
-The four strips stand side by side in channel order, strip 0 at the left, with plain channels of at most 40 um
-between them and no cells in the channels. Below them a band spans the die. It carries the sample bus up to the
-strips and holds the top logic, with each strip's part of the spike filter and its strip sum under that strip,
-and the tower sum and framer at the right end above the trigger pins. The ring master and the top's reset
-synchronizers sit at the left end near their pins. The outline is 2.5:1. Signals route up to TopMetal1, and
-TopMetal2 straps across the die carry the chip's power and join the strips' TopMetal1 pins.
+The four strips stand side by side in channel order, strip 0 at the left, one row below the top edge, with
+plain channels of at most 40 um between them and no cells in the channels. Below them a band spans the die. It
+carries the sample bus up to the strips and holds the top logic, with each strip's part of the spike filter and
+its strip sum under that strip, and the tower sum and framer at the right end above the trigger pins. The ring
+master and the top's reset synchronizers sit at the left end near their pins. The outline is 2.5:1. Signals
+route up to TopMetal1, and TopMetal2 straps carry the chip's power from the left edge to the right edge and join
+the strips' TopMetal1 pins. Their 40 um pitch is counted from the core's lower edge, not the die's.
 
 The top's outline follows from the strips:
 
@@ -459,15 +469,18 @@ Quantity                                        Plan               Built
 ==============================================  =================  =================
 Width, 4 strips, 3 channels, 2 end regions      about 3,950 um     3,870.72 um
 Channel between strips                          at most 40 um      11.04 um
-End region at each side                         60 um              62.16 um
+End region at each side                         60 um              63.84 um left,
+                                                                   60.48 um right
 Height at 2.5:1                                 about 1,580 um     1,546.02 um
-Band under the strips                           about 320 um       423.36 um
+Band under the strips                           about 320 um       419.58 um
 Top's own logic at synthesis                    about 10,000       13,938 cells
                                                 cells (estimate)
 ==============================================  =================  =================
 
-The strips stand on a grid of 9.12 um, which gives channels of 11.04 um. The height
-is the width over 2.5, rounded to whole rows, and the band takes what is left under the strips.
+The strips stand on a grid of 9.12 um, which gives channels of 11.04 um. Strip 0 starts at the grid point
+nearest 60 um (x = 63.84 um), and strip 3 ends 60.48 um from the right edge. The height is the width over 2.5,
+rounded to whole rows, and the band takes what is left under the strips once they keep a row from the top edge
+(1,546.02 - 3.78 - 1,122.66 = 419.58 um).
 
 The top's own logic was first estimated at about 10,000 cells. The design needs 13,938 logic cells at
 synthesis (top_route5, RTL of 6cc52fb), and this is the size we now plan with. Synthesis for top_route6 (layout
@@ -495,9 +508,11 @@ The outline is fixed with the freeze:
 Level      Outline                 Derivation
 =========  ======================  ==========================================================================
 tpg_strip  928.32 x 1,122.66 um    width from two SRAMs, the 75 um gap and the side channels; height from
-                                   233,141 um2 of cells and 318,880 um2 of SRAMs at 53% (52.97% as built)
-tpg_top    3,870.72 x 1,546.02 um  four strips on a 9.12 um grid with 11.04 um channels and 62.16 um end
-                                   regions; height at 2.5:1 in whole rows (ratio 2.504)
+                                   233,141 um2 of cells and 318,880 um2 of SRAMs at 53% of the outline
+                                   (52.97% as built)
+tpg_top    3,870.72 x 1,546.02 um  four strips on a 9.12 um grid with 11.04 um channels and end regions of
+                                   63.84 um (left) and 60.48 um (right); height at 2.5:1 in whole rows
+                                   (ratio 2.504)
 =========  ======================  ==========================================================================
 
 Both floorplan scripts hold these figures. The strip's stops when a netlist's starting utilization in the
