@@ -5,17 +5,18 @@ Waiheke-TPG is placed on the chip as one hard block, ``tpg_top``, with its four 
 inside. These notes give the chip team what it needs to place, power, clock, constrain and test the block. The
 ports' function, the ring protocol and the resets are specified in *Waiheke-TPG interface*.
 
-Unless a figure names another run, it comes from the current layout, top_route6 / strip_route5, layout of
-commit f0f33d5 (both levels routed to GDS with that commit's flow). Sign-off figures come from the whole
-sign-off runs signoff3, which ran on the layout before it (top_route5 / strip_route4, same frozen RTL). The
-design is not signed off yet, and the run records keep the open items.
+Unless a figure names another run, it comes from the current layout, top_route7 / strip_route6, both levels
+routed to GDS with the flow of commit 47590c8. Sign-off figures come from the whole sign-off runs signoff3,
+which ran on an earlier layout (top_route5 / strip_route4, same frozen RTL) whose cores still filled the
+outlines. The design is not signed off yet, and the run records keep the open items.
 
 Outline and placement
 ---------------------
 
 The block is a 3,870.72 x 1,546.02 um rectangle (ratio 2.504) with its origin at the lower left corner. The
-four strips stand along the top edge and the band of top logic runs along
-the bottom edge, 423.36 um high.
+four strips stand in a row one cell row (3.78 um) below the top edge, and the band of top logic under them runs
+along the bottom edge, 419.58 um high. The core keeps one row from the lower and upper edges and one site
+(0.48 um) from the sides, for the reason given in *Waiheke-TPG specification*, section Floorplans.
 
 All signal pins sit on two edges. The bottom edge carries the sample bus under the strips and the trigger bus at
 the right end. The left edge carries the clocks, resets, ring and test ports in the lowest 60 um of the block.
@@ -45,16 +46,21 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS at 1.2 V, with no level shifters or switched domains. The block's
-own TopMetal2 straps are its supply pins. They run horizontally across the full width, 39 for each net, 4.8 um
-wide on a 40 um pitch, VSS centred at y = 10 um + 40 um x k and VDD 10 um above it. The chip's grid joins
-them at their ends on the left and right edges. The sign-off's IR analysis feeds the block at exactly these
-78 strap ends of each net, so a chip that joins fewer ends must check the drop again.
+own TopMetal2 straps are its supply pins. They run horizontally from the left edge to the right edge, 4.8 um
+wide on a 40 um pitch that counts from the core's lower edge at y = 3.78 um. VSS is centred at
+y = 13.78 um + 40 um x k (39 straps, k = 0 to 38) and VDD 10 um above it (38 straps, k = 0 to 37, since a
+39th would leave the core). The chip's grid joins them at their ends on the left and right edges, 78 ends of
+VSS and 76 of VDD.
+
+The sign-off's IR analysis of signoff3 fed the layout of that run at all 78 strap ends of each net, where the
+straps still stood at y = 10 um + 40 um x k (VSS) and 10 um above (VDD), 39 of each. A chip that joins fewer
+ends must check the drop again.
 
 Inside the block the TopMetal2 straps drop onto the TopMetal1 straps at every crossing. The top's TopMetal1
-straps are 3.28 um wide on a 39.36 um pitch (first at x = 9.84 um, VDD and VSS 19.68 um apart) and join the
-band's Metal1 rails with two columns of cuts a via. Each strip brings its own TopMetal1 straps on the same
-pitch, which serve as its supply pins. The DEF's supply pins also list the Metal1 rail ends at the left and
-right edges, but the chip must join TopMetal2 alone.
+straps are 3.28 um wide on a 39.36 um pitch (first at x = 10.32 um, 9.84 um from the core's left edge, VDD
+and VSS 19.68 um apart) and join the band's Metal1 rails with two columns of cuts a via. Each strip brings its
+own TopMetal1 straps on the same pitch, which serve as its supply pins. The Metal1 rails end inside the core,
+so the DEF lists TopMetal2 alone as the block's supply pins.
 
 The specification's static IR-drop limit of 3% is shared as 2.0% in the strip and 1.0% at the top, counted
 from the TopMetal2 strap ends. The drop in the chip's own grid up to those ends lies outside it, and the
@@ -178,12 +184,12 @@ ring_clk flops.
 ======================  =====  ========  ========  ==============  ==================================
 Chains                  Flops  core_clk  ring_clk  Lockup latches  Source
 ======================  =====  ========  ========  ==============  ==================================
-0, 4, 8, 12 (k = 0)     439    405       34        1               strip's stitching, strip_route5
-1, 5, 9, 13 (k = 1)     439    431       8         1               strip's stitching, strip_route5
-2, 6, 10, 14 (k = 2)    439    408       31        1               strip's stitching, strip_route5
-3, 7, 11, 15 (k = 3)    439    189       250       1               strip's stitching, strip_route5
-16                      546    474       72        1               top's stitching, top_route6
-17                      546    546       0         0               top's stitching, top_route6
+0, 4, 8, 12 (k = 0)     439    405       34        1               strip's stitching, strip_route6
+1, 5, 9, 13 (k = 1)     439    430       9         1               strip's stitching, strip_route6
+2, 6, 10, 14 (k = 2)    439    407       32        1               strip's stitching, strip_route6
+3, 7, 11, 15 (k = 3)    439    191       248       1               strip's stitching, strip_route6
+16                      546    474       72        1               top's stitching, top_route7
+17                      546    546       0         0               top's stitching, top_route7
 ======================  =====  ========  ========  ==============  ==================================
 
 The longest chain has 546 flops, so a full load takes 546 shift cycles, 21.8 us at 25 MHz. In shift both
@@ -240,16 +246,16 @@ together as the fast corner.
 What was not checked
 --------------------
 
-- The current layout (top_route6 / strip_route5) has no whole sign-off run yet. Timing, IR drop, power, DRC
-  and LVS figures above come from signoff3 on the layout before it, and only the clock figures and the scan
-  chains were read from the current one.
+- The current layout (top_route7 / strip_route6) has no whole sign-off run yet. Timing, IR drop, power, DRC
+  and LVS figures above come from signoff3 on an earlier layout, and only the pin table, the supply straps, the
+  clock figures and the scan chains were read from the current one.
 - The insertion delays are the flow's extraction, without coupling capacitance and with one set of
   parasitics for every corner. The sign-off's own figures on signoff3 were a clock latency of 2.34 ns and a
   skew of 0.250 ns at the top's registers (slow).
 - The top is timed by the strips' Liberty views, so paths that cross into a strip are estimates. Flat timing
   on signoff3's netlists gave the same worst figures.
-- The IR drop assumes that the chip feeds all 78 strap ends of each net at the nominal supply. Dynamic drop
-  and the current density of the chip's joins were not analysed.
+- The IR drop of signoff3 assumes that the chip feeds all 78 strap ends of each net of that layout at the
+  nominal supply. Dynamic drop and the current density of the chip's joins were not analysed.
 - Power is taken over one testbench workload at the typical corner, and the top adds the strips' power from
   the strip's own run, so it is an estimate for other workloads.
 - The top's LEF abstract and the rest of ``make views`` were not yet in our build when these notes were

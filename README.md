@@ -31,7 +31,7 @@ router's own extraction; everything else is the sign-off command's or, where nam
 | Starting utilization of the strip | 53% | 52.97% in the fixed outline | floorplan of strip_route4, 6cc52fb |
 | Channels between strips | at most 40 um | 11.04 um | floorplan check of top_route5 |
 | Outline | 2.5:1, fixed at RTL freeze | strip 928.32 x 1,122.66 um; top 3,870.72 x 1,546.02 um (2.504) | floorplan check of top_route5 |
-| Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.027%; top 0.257% (fed at the 78 TopMetal2 strap ends, strips at their own run's 22.9 mW); strip plus top 0.284% on VDD, 0.270% on VSS | signoff3; own check on signoff3 |
+| Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.027%; top 0.257% (fed at the 78 TopMetal2 strap ends of each net on signoff3's layout, strips at their own run's 22.9 mW); strip plus top 0.284% on VDD, 0.270% on VSS | signoff3; own check on signoff3 |
 | Grid current density | DC limits of the technology LEF | worst Metal1 at 29% of its limit, every via layer lower | own check on signoff3 |
 | TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide, over 50 um | no line over 5 um (straps 4.8 um) | own check, top_route5 |
 | DRC and LVS | clean, no waiver | strip: 0 markers, LVS clean; top: 0 markers, LVS clean | signoff3 |
