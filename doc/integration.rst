@@ -86,6 +86,13 @@ Metal1 to Metal5 and use TopMetal1 for their grid. TopMetal2 carries the block's
 whole width. The chip must therefore route nothing over the block on any layer. Wires to the pins come in
 from outside the outline on the pin's own layer.
 
+Every layer of both GDS lies inside the outline, so the chip's wiring may run right up to the block's edges.
+The views check ``check-views-outline`` holds each level's GDS to the outline in its LEF. On this layout it
+passed on the strip's GDS, with none of its 35 layers past 928.32 x 1,122.66 um. The top's LEF is not in our
+build yet, so the top's GDS was read on its own against the outline of 3,870.72 x 1,546.02 um, in database
+units: its 41 layers lie within 0 to 3,870.72 um and 0 to 1,546.02 um. The boundary layer fills the outline,
+and the TopMetal2 straps end exactly on the left and right edges.
+
 Clocks
 ------
 
@@ -248,7 +255,7 @@ What was not checked
 
 - The current layout (top_route7 / strip_route6) has no whole sign-off run yet. Timing, IR drop, power, DRC
   and LVS figures above come from signoff3 on an earlier layout, and only the pin table, the supply straps, the
-  clock figures and the scan chains were read from the current one.
+  clock figures, the scan chains and the outline of the GDS were read from the current one.
 - The insertion delays are the flow's extraction, without coupling capacitance and with one set of
   parasitics for every corner. The sign-off's own figures on signoff3 were a clock latency of 2.34 ns and a
   skew of 0.250 ns at the top's registers (slow).
@@ -259,5 +266,9 @@ What was not checked
 - Power is taken over one testbench workload at the typical corner, and the top adds the strips' power from
   the strip's own run, so it is an estimate for other workloads.
 - The top's LEF abstract and the rest of ``make views`` were not yet in our build when these notes were
-  written, so the obstructions of the top's abstract were not read back against the routing rule above.
+  written, so the obstructions of the top's abstract were not read back against the routing rule above, and
+  the outline check of the top's GDS was a read of its own (Routing over the block).
+- ``check-views-outline`` compares the edges in micrometres as floating-point numbers. Run on the top's GDS
+  against its outline, it flags the three layers that end exactly on the right edge (3,870,720 database units
+  read as 3,870.7200000000003 um), so it cannot pass on the top until it compares in database units.
 - Hold margins are thin, +0.007 ns in scan shift at the fast corner (signoff3, flat timing).

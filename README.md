@@ -54,6 +54,10 @@ What is closed:
 - Constraints by mode, the technology set-up without the withdrawn 512x64 SRAM (the build fails on any
   instance of it), and the flow from synthesis to GDS at both levels, with scan, clock trees, routing, ECO and
   the strip's abstract views. Both levels route with no overflow and no router marker.
+- Floorplans whose cores keep a row from the lower and upper edges and a site from the sides (see the
+  specification, Floorplans). On the current layout (top_route7 / strip_route6, flow of commit 47590c8) every
+  layer of both levels' GDS lies inside its outline: the strip's by `check-views-outline`, the top's by a read of
+  its GDS against 3,870.72 x 1,546.02 um, since the top's LEF was not built with it.
 - Whole sign-off runs of both levels on the layouts of the frozen RTL (signoff3). The strip passed every check but its mutant draw (25 of 30, bench of a8b476d) and its record; the top gave SIGNOFF OPEN, with all 29 checks passed and only the levels check (the strip's run failed) and its record open. Both records have since been
   written by `--record` runs of the bench, coverage and mutants (strip_bench3, top_record3).
 - The project's own checks on the final layouts: scan shift through all 22 chains, the four-state reset check,
@@ -68,6 +72,8 @@ What is open (see `signoff/pending` and `runs/`):
   RTL check ended (`runs/signoff3.rst`). Survivors that no port-level test can see are explained in
   `runs/mutants1.rst` and `runs/mutants2.rst`. CI runs both levels' draws, and its seven survivors are those
   explained there (`runs/ci_mutants.rst`).
+- `check-views-outline` compares the edges in floating-point micrometres, and on the top's GDS it flags the
+  three layers that end exactly on the right edge at 3,870.72 um, so it does not pass on the top as written.
 - Hold margins are thin in places: +0.007 ns in flat timing (shift, fast) on a top-level path between the ring
   and core domains' registers of the configuration transfer.
 
