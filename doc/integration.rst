@@ -5,17 +5,18 @@ Waiheke-TPG is placed on the chip as one hard block, ``tpg_top``, with its four 
 inside. These notes give the chip team what it needs to place, power, clock, constrain and test the block. The
 ports' function, the ring protocol and the resets are specified in *Waiheke-TPG interface*.
 
-Unless a figure names another run, it comes from the current layout, top_route6 / strip_route5, layout of
-commit f0f33d5 (both levels routed to GDS with that commit's flow). Sign-off figures come from the whole
-sign-off runs signoff3, which ran on the layout before it (top_route5 / strip_route4, same frozen RTL). The
-design is not signed off yet, and the run records keep the open items.
+Unless a figure names another run, it comes from the current layout, top_route7 / strip_route6, both levels
+routed to GDS with the flow of commit 47590c8. Sign-off figures come from the whole sign-off runs signoff3,
+which ran on an earlier layout (top_route5 / strip_route4, same frozen RTL) whose cores still filled the
+outlines. The design is not signed off yet, and the run records keep the open items.
 
 Outline and placement
 ---------------------
 
 The block is a 3,870.72 x 1,546.02 um rectangle (ratio 2.504) with its origin at the lower left corner. The
-four strips stand along the top edge and the band of top logic runs along
-the bottom edge, 423.36 um high.
+four strips stand in a row one cell row (3.78 um) below the top edge, and the band of top logic under them runs
+along the bottom edge, 419.58 um high. The core keeps one row from the lower and upper edges and one site
+(0.48 um) from the sides, for the reason given in *Waiheke-TPG specification*, section Floorplans.
 
 All signal pins sit on two edges. The bottom edge carries the sample bus under the strips and the trigger bus at
 the right end. The left edge carries the clocks, resets, ring and test ports in the lowest 60 um of the block.
@@ -45,16 +46,21 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS at 1.2 V, with no level shifters or switched domains. The block's
-own TopMetal2 straps are its supply pins. They run horizontally across the full width, 39 for each net, 4.8 um
-wide on a 40 um pitch, VSS centred at y = 10 um + 40 um x k and VDD 10 um above it. The chip's grid joins
-them at their ends on the left and right edges. The sign-off's IR analysis feeds the block at exactly these
-78 strap ends of each net, so a chip that joins fewer ends must check the drop again.
+own TopMetal2 straps are its supply pins. They run horizontally from the left edge to the right edge, 4.8 um
+wide on a 40 um pitch that counts from the core's lower edge at y = 3.78 um. VSS is centred at
+y = 13.78 um + 40 um x k (39 straps, k = 0 to 38) and VDD 10 um above it (38 straps, k = 0 to 37, since a
+39th would leave the core). The chip's grid joins them at their ends on the left and right edges, 78 ends of
+VSS and 76 of VDD.
+
+The sign-off's IR analysis of signoff3 fed the layout of that run at all 78 strap ends of each net, where the
+straps still stood at y = 10 um + 40 um x k (VSS) and 10 um above (VDD), 39 of each. A chip that joins fewer
+ends must check the drop again.
 
 Inside the block the TopMetal2 straps drop onto the TopMetal1 straps at every crossing. The top's TopMetal1
-straps are 3.28 um wide on a 39.36 um pitch (first at x = 9.84 um, VDD and VSS 19.68 um apart) and join the
-band's Metal1 rails with two columns of cuts a via. Each strip brings its own TopMetal1 straps on the same
-pitch, which serve as its supply pins. The DEF's supply pins also list the Metal1 rail ends at the left and
-right edges, but the chip must join TopMetal2 alone.
+straps are 3.28 um wide on a 39.36 um pitch (first at x = 10.32 um, 9.84 um from the core's left edge, VDD
+and VSS 19.68 um apart) and join the band's Metal1 rails with two columns of cuts a via. Each strip brings its
+own TopMetal1 straps on the same pitch, which serve as its supply pins. The Metal1 rails end inside the core,
+so the DEF lists TopMetal2 alone as the block's supply pins.
 
 The specification's static IR-drop limit of 3% is shared as 2.0% in the strip and 1.0% at the top, counted
 from the TopMetal2 strap ends. The drop in the chip's own grid up to those ends lies outside it, and the
@@ -80,6 +86,13 @@ Metal1 to Metal5 and use TopMetal1 for their grid. TopMetal2 carries the block's
 whole width. The chip must therefore route nothing over the block on any layer. Wires to the pins come in
 from outside the outline on the pin's own layer.
 
+Every layer of both GDS lies inside the outline, so the chip's wiring may run right up to the block's edges.
+The views check ``check-views-outline`` holds each level's GDS to the outline in its LEF. On this layout it
+passed on the strip's GDS, with none of its 35 layers past 928.32 x 1,122.66 um. The top's LEF is not in our
+build yet, so the top's GDS was read on its own against the outline of 3,870.72 x 1,546.02 um, in database
+units: its 41 layers lie within 0 to 3,870.72 um and 0 to 1,546.02 um. The boundary layer fills the outline,
+and the TopMetal2 straps end exactly on the left and right edges.
+
 Clocks
 ------
 
@@ -96,21 +109,21 @@ late 1.05). Each clock enters at its left-edge pin with no input buffer and driv
 the top reaches the strips' clock pins, and each strip has its own tree behind its pin.
 
 The insertion delay below runs from the clock pin of the block to the clock pins of its registers, midway
-between the early and late arrival. It comes from ``make clock-arrival`` on top_route6 / strip_route5, with
-the flow's extraction of the routed wires, one set of parasitics for all corners.
+between the early and late arrival. It comes from ``make clock-arrival`` on top_route7 / strip_route6, flow of
+commit 47590c8, with the flow's extraction of the routed wires, one set of parasitics for all corners.
 
 =================================  ===============  ===============  ===============
 Insertion delay                    Slow             Typical          Fast
 =================================  ===============  ===============  ===============
-core_clk, top's registers          2.184-2.385 ns   1.478-1.612 ns   1.067-1.159 ns
-core_clk, strip clock pins         1.170-1.263 ns   0.782-0.886 ns   0.560-0.668 ns
-core_clk, within a strip           0.974-1.098 ns   0.634-0.711 ns   0.439-0.488 ns
-ring_clk, top's registers          2.143-2.195 ns   1.435-1.476 ns   1.030-1.055 ns
-ring_clk, strip clock pins         1.225-1.312 ns   0.856-0.905 ns   0.640-0.667 ns
-ring_clk, within a strip           1.005-1.063 ns   0.645-0.687 ns   0.436-0.463 ns
+core_clk, top's registers          2.183-2.315 ns   1.458-1.549 ns   1.035-1.102 ns
+core_clk, strip clock pins         1.058-1.071 ns   0.704-0.736 ns   0.495-0.541 ns
+core_clk, within a strip           1.070-1.192 ns   0.699-0.773 ns   0.489-0.532 ns
+ring_clk, top's registers          2.110-2.158 ns   1.406-1.433 ns   0.995-1.006 ns
+ring_clk, strip clock pins         1.134-1.231 ns   0.778-0.842 ns   0.575-0.615 ns
+ring_clk, within a strip           0.996-1.038 ns   0.639-0.671 ns   0.431-0.456 ns
 =================================  ===============  ===============  ===============
 
-At the slow corner a strip's registers thus see core_clk 2.14 to 2.36 ns after the block's pin, the sum of the
+At the slow corner a strip's registers thus see core_clk 2.13 to 2.26 ns after the block's pin, the sum of the
 two rows, close to the range of the top's own registers. The sum is an estimate, since the strip's
 tree was timed with its own pin's input slew. The trees themselves are described in *Waiheke-TPG
 specification*, section Clock trees.
@@ -178,12 +191,12 @@ ring_clk flops.
 ======================  =====  ========  ========  ==============  ==================================
 Chains                  Flops  core_clk  ring_clk  Lockup latches  Source
 ======================  =====  ========  ========  ==============  ==================================
-0, 4, 8, 12 (k = 0)     439    405       34        1               strip's stitching, strip_route5
-1, 5, 9, 13 (k = 1)     439    431       8         1               strip's stitching, strip_route5
-2, 6, 10, 14 (k = 2)    439    408       31        1               strip's stitching, strip_route5
-3, 7, 11, 15 (k = 3)    439    189       250       1               strip's stitching, strip_route5
-16                      546    474       72        1               top's stitching, top_route6
-17                      546    546       0         0               top's stitching, top_route6
+0, 4, 8, 12 (k = 0)     439    405       34        1               strip's stitching, strip_route6
+1, 5, 9, 13 (k = 1)     439    430       9         1               strip's stitching, strip_route6
+2, 6, 10, 14 (k = 2)    439    407       32        1               strip's stitching, strip_route6
+3, 7, 11, 15 (k = 3)    439    191       248       1               strip's stitching, strip_route6
+16                      546    474       72        1               top's stitching, top_route7
+17                      546    546       0         0               top's stitching, top_route7
 ======================  =====  ========  ========  ==============  ==================================
 
 The longest chain has 546 flops, so a full load takes 546 shift cycles, 21.8 us at 25 MHz. In shift both
@@ -240,18 +253,22 @@ together as the fast corner.
 What was not checked
 --------------------
 
-- The current layout (top_route6 / strip_route5) has no whole sign-off run yet. Timing, IR drop, power, DRC
-  and LVS figures above come from signoff3 on the layout before it, and only the clock figures and the scan
-  chains were read from the current one.
+- The current layout (top_route7 / strip_route6) has no whole sign-off run yet. Timing, IR drop, power, DRC
+  and LVS figures above come from signoff3 on an earlier layout, and only the pin table, the supply straps, the
+  clock figures, the scan chains and the outline of the GDS were read from the current one.
 - The insertion delays are the flow's extraction, without coupling capacitance and with one set of
   parasitics for every corner. The sign-off's own figures on signoff3 were a clock latency of 2.34 ns and a
   skew of 0.250 ns at the top's registers (slow).
 - The top is timed by the strips' Liberty views, so paths that cross into a strip are estimates. Flat timing
   on signoff3's netlists gave the same worst figures.
-- The IR drop assumes that the chip feeds all 78 strap ends of each net at the nominal supply. Dynamic drop
-  and the current density of the chip's joins were not analysed.
+- The IR drop of signoff3 assumes that the chip feeds all 78 strap ends of each net of that layout at the
+  nominal supply. Dynamic drop and the current density of the chip's joins were not analysed.
 - Power is taken over one testbench workload at the typical corner, and the top adds the strips' power from
   the strip's own run, so it is an estimate for other workloads.
 - The top's LEF abstract and the rest of ``make views`` were not yet in our build when these notes were
-  written, so the obstructions of the top's abstract were not read back against the routing rule above.
+  written, so the obstructions of the top's abstract were not read back against the routing rule above, and
+  the outline check of the top's GDS was a read of its own (Routing over the block).
+- ``check-views-outline`` compares the edges in micrometres as floating-point numbers. Run on the top's GDS
+  against its outline, it flags the three layers that end exactly on the right edge (3,870,720 database units
+  read as 3,870.7200000000003 um), so it cannot pass on the top until it compares in database units.
 - Hold margins are thin, +0.007 ns in scan shift at the fast corner (signoff3, flat timing).

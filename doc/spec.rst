@@ -322,7 +322,7 @@ them are counted with the others. At the top, each strip's clock pin is a sink t
 the insertion delay of the strip's timing view, so that the strip's own tree brings its registers level with
 the top's.
 
-The figures below come from ``make clock-arrival`` on top_route6 / strip_route5, layout of commit f0f33d5. It
+The figures below come from ``make clock-arrival`` on top_route7 / strip_route6, flow of commit 47590c8. It
 reads each level's final database with the flow's extraction of the routed wires, one set of parasitics for all
 three corners, in functional mode. Arrival is taken midway between the early and late arrival, so it leaves out
 the 5% derate, and skew is the spread of that arrival over the level's own registers.
@@ -330,32 +330,33 @@ the 5% derate, and skew is the spread of that arrival over the level's own regis
 =====  ========  ===================================  ==============================  ======  =====
 Level  Clock     Sinks                                Buffers                         Stages  Gates
 =====  ========  ===================================  ==============================  ======  =====
-strip  core_clk  1,433 registers, 4 SRAM clock pins   289 (29 x 16, 90 x 8, 140 x 4,  6       23
-                                                      30 x 2)
-strip  ring_clk  323 registers                        100 (20 x 16, 73 x 8, 2 x 4,    6       14
-                                                      5 x 2)
-top    core_clk  1,020 registers, 4 strip clock pins  176 (16 x 16, 27 x 8, 125 x 4,  11      2
-                                                      8 x 2)
-top    ring_clk  72 registers, 4 strip clock pins     36 (11 x 16, 2 x 8, 20 x 4,     11, 12  3
+strip  core_clk  1,433 registers, 4 SRAM clock pins   274 (37 x 16, 107 x 8,          7       23
+                                                      111 x 4, 19 x 2)
+strip  ring_clk  323 registers                        103 (20 x 16, 62 x 8, 18 x 4,   6       14
                                                       3 x 2)
+top    core_clk  1,020 registers, 4 strip clock pins  185 (15 x 16, 25 x 8, 126 x 4,  11      2
+                                                      19 x 2)
+top    ring_clk  72 registers, 4 strip clock pins     31 (12 x 16, 7 x 8, 10 x 4,     11      3
+                                                      2 x 2)
 =====  ========  ===================================  ==============================  ======  =====
 
-Buffers are counted by drive strength (29 x 16 is 29 of ``sg13g2_buf_16``). Stages are the buffers from the
-level's clock pin to a register. At the top, both trees reach every strip's clock pin after 6 stages.
+Buffers are counted by drive strength (37 x 16 is 37 of ``sg13g2_buf_16``). Stages are the buffers from the
+level's clock pin to a register. In the strip, core_clk reaches the SRAM clock pins after 6 stages. At the top,
+core_clk reaches every strip's clock pin after 5 stages and ring_clk after 6.
 
 Arrival of the rising edge at each strip's clock pins, from the top's clock pins:
 
 ======================  =========  =========  =========
 Pin                     Slow       Typical    Fast
 ======================  =========  =========  =========
-``u_strip0/core_clk``   1.263 ns   0.886 ns   0.668 ns
-``u_strip1/core_clk``   1.171 ns   0.782 ns   0.560 ns
-``u_strip2/core_clk``   1.176 ns   0.820 ns   0.613 ns
-``u_strip3/core_clk``   1.170 ns   0.825 ns   0.624 ns
-``u_strip0/ring_clk``   1.225 ns   0.856 ns   0.640 ns
-``u_strip1/ring_clk``   1.239 ns   0.871 ns   0.655 ns
-``u_strip2/ring_clk``   1.309 ns   0.902 ns   0.663 ns
-``u_strip3/ring_clk``   1.312 ns   0.905 ns   0.667 ns
+``u_strip0/core_clk``   1.069 ns   0.713 ns   0.501 ns
+``u_strip1/core_clk``   1.058 ns   0.704 ns   0.495 ns
+``u_strip2/core_clk``   1.068 ns   0.723 ns   0.522 ns
+``u_strip3/core_clk``   1.071 ns   0.736 ns   0.541 ns
+``u_strip0/ring_clk``   1.230 ns   0.841 ns   0.615 ns
+``u_strip1/ring_clk``   1.231 ns   0.842 ns   0.615 ns
+``u_strip2/ring_clk``   1.134 ns   0.778 ns   0.575 ns
+``u_strip3/ring_clk``   1.151 ns   0.799 ns   0.595 ns
 ======================  =========  =========  =========
 
 Insertion delay (lowest to highest, mean in parentheses) and skew at each level's own registers:
@@ -363,18 +364,17 @@ Insertion delay (lowest to highest, mean in parentheses) and skew at each level'
 ================  ============================  ============================  ============================
 Level, clock      Slow                          Typical                       Fast
 ================  ============================  ============================  ============================
-top, core_clk     2.184-2.385 (2.269), 0.201    1.478-1.612 (1.541), 0.134    1.067-1.159 (1.117), 0.091
-top, ring_clk     2.143-2.195 (2.163), 0.052    1.435-1.476 (1.450), 0.041    1.030-1.055 (1.039), 0.025
-strip, core_clk   0.974-1.098 (1.044), 0.124    0.634-0.711 (0.678), 0.077    0.439-0.488 (0.465), 0.049
-strip, ring_clk   1.005-1.063 (1.033), 0.058    0.645-0.687 (0.668), 0.042    0.436-0.463 (0.452), 0.026
+top, core_clk     2.183-2.315 (2.241), 0.132    1.458-1.549 (1.496), 0.091    1.035-1.102 (1.062), 0.067
+top, ring_clk     2.110-2.158 (2.140), 0.048    1.406-1.433 (1.421), 0.027    0.995-1.006 (1.000), 0.010
+strip, core_clk   1.070-1.192 (1.141), 0.122    0.699-0.773 (0.740), 0.075    0.489-0.532 (0.510), 0.043
+strip, ring_clk   0.996-1.038 (1.018), 0.041    0.639-0.671 (0.658), 0.032    0.431-0.456 (0.446), 0.026
 ================  ============================  ============================  ============================
 
-All figures are in ns. The strip's SRAM clock pins see core_clk at 0.972 to 0.981 ns (slow), at the early end of
-its registers. A strip register thus sees core_clk about 2.14 to 2.36 ns after the top's pin at the slow corner,
-the sum of the two tables, against 2.18 to 2.39 ns at the top's own registers. The sum is an estimate, because
-the strip's tree was timed with the input slew of its own constraints. The top's core_clk skew of 0.201 ns at the
-slow corner is over the tree stage's 0.15 ns target: the clock tree stage reported 0.143 ns for the tree and
-expected routing to add up to 0.065 ns.
+All figures are in ns. The strip's SRAM clock pins see core_clk at 0.955 to 0.965 ns (slow), one stage and about
+0.11 ns ahead of its earliest register. A strip register thus sees core_clk about 2.13 to 2.26 ns after the
+top's pin at the slow corner, the sum of the two tables, against 2.18 to 2.32 ns at the top's own registers. The
+sum is an estimate, because the strip's tree was timed with the input slew of its own constraints. Every skew
+above is within the tree stage's target of 0.15 ns.
 
 The sign-off measures these trees its own way and on an earlier layout. Its figures from signoff3 (top_route5 /
 strip_route4, slow corner) are a clock latency of 2.34 ns and a skew of 0.250 ns at the top's registers, and
@@ -415,42 +415,52 @@ appears in no list that the flow reads, and the build fails on any instance of i
 Floorplans
 ----------
 
+At both levels the core keeps one row (3.78 um) from the die's lower and upper edges and one site (0.48 um)
+from its left and right edges. The chip's wiring may run right up to the block, so no rail, via stack, well or
+strap may reach past the outline. With a core that filled the die, the Metal1 rails of the edge rows lay half
+outside it, the via stacks on those rails carried the TopMetal1 straps past it, and the end cells' wells reached
+past the sides. The SRAMs and the strips keep the same row from the edges that they face.
+
 Strip
 ~~~~~
 
-The strip is a tall rectangle. Bank B sits along the top edge in R0, its pins facing down. Bank A sits along the
-bottom edge in MX, its pins facing up, with its two macros apart by an I/O gap of about 75 um through which all
-150 signal pins reach the logic. The gap holds no cells. The logic lies between the two macro rows, each bank's
-data registers along its pin edge and the multiplier array between them. Signals route on Metal1 to Metal5. The
-grid has Metal1 rails, TopMetal1 straps over the whole strip, and Metal5 straps across the SRAMs that cross their
-Metal4 supply pins. The strip's supply pins are on TopMetal1.
+The strip is a tall rectangle. Bank B stands in R0 one row below the top edge, its pins facing down. Bank A
+stands in MX one row above the bottom edge (y = 3.78 um), its pins facing up, with its two macros apart by an
+I/O gap of about 75 um through which all 150 signal pins reach the logic. The gap holds no cells. The logic
+lies between the two macro rows, each bank's data registers along its pin edge and the multiplier array between
+them. Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps over the whole strip, and
+Metal5 straps across the SRAMs that cross their Metal4 supply pins. The strip's supply pins are on TopMetal1.
 
 The strip's outline follows from its first synthesis at ``N_MUL`` = 13. The width is set by the two macros of a
-row and the gap, and the height by the starting utilization of 53%, counted as cells and macros over the core:
+row and the gap, and the height by the starting utilization of 53%, counted as cells and macros over the
+outline:
 
 ==============================================  =================  =================
 Quantity                                        Plan               Built
 ==============================================  =================  =================
 SRAM area, 4 x 416.64 x 191.34 um               318,880 um2        318,880 um2
 Standard-cell area at synthesis                 about 280,000 um2  233,140 um2
-Core at 53%, (cells + macros) / core            about 1,130,000    1,041,550 um2
+Outline at 53%, (cells + macros) / outline      about 1,130,000    1,041,550 um2
 Width, 2 x 416.64 + 75 + margins                about 928 um       928.32 um
-Height, core area / width                       about 1,220 um     1,122.66 um
+Height, outline area / width, whole rows        about 1,220 um     1,122.66 um
 ==============================================  =================  =================
 
-The built width is 2 x 416.64 um of macros, the 75.00 um gap and 10.02 um at each side for the macros' halo
-and the grid. Placement, the clock tree and repair then add cells, so the placed utilization is higher than
-the starting one.
+The built width is 2 x 416.64 um of macros, the 75.00 um gap, 10.00 um at the left side and 10.04 um at the
+right for the macros' halo and the grid. The outline was fixed before the core kept its margins, so the
+utilization is counted over the outline. Over the core, 927.36 x 1,115.10 um (1,034,100 um2), the same cells
+and macros start at 53.4% (floorplan of strip_route6). Placement, the clock tree and repair then add cells, so
+the placed utilization is higher than the starting one.
 
 Top
 ~~~
 
-The four strips stand side by side in channel order, strip 0 at the left, with plain channels of at most 40 um
-between them and no cells in the channels. Below them a band spans the die. It carries the sample bus up to the
-strips and holds the top logic, with each strip's part of the spike filter and its strip sum under that strip,
-and the tower sum and framer at the right end above the trigger pins. The ring master and the top's reset
-synchronizers sit at the left end near their pins. The outline is 2.5:1. Signals route up to TopMetal1, and
-TopMetal2 straps across the die carry the chip's power and join the strips' TopMetal1 pins.
+The four strips stand side by side in channel order, strip 0 at the left, one row below the top edge, with
+plain channels of at most 40 um between them and no cells in the channels. Below them a band spans the die. It
+carries the sample bus up to the strips and holds the top logic, with each strip's part of the spike filter and
+its strip sum under that strip, and the tower sum and framer at the right end above the trigger pins. The ring
+master and the top's reset synchronizers sit at the left end near their pins. The outline is 2.5:1. Signals
+route up to TopMetal1, and TopMetal2 straps carry the chip's power from the left edge to the right edge and join
+the strips' TopMetal1 pins. Their 40 um pitch is counted from the core's lower edge, not the die's.
 
 The top's outline follows from the strips:
 
@@ -459,15 +469,18 @@ Quantity                                        Plan               Built
 ==============================================  =================  =================
 Width, 4 strips, 3 channels, 2 end regions      about 3,950 um     3,870.72 um
 Channel between strips                          at most 40 um      11.04 um
-End region at each side                         60 um              62.16 um
+End region at each side                         60 um              63.84 um left,
+                                                                   60.48 um right
 Height at 2.5:1                                 about 1,580 um     1,546.02 um
-Band under the strips                           about 320 um       423.36 um
+Band under the strips                           about 320 um       419.58 um
 Top's own logic at synthesis                    about 10,000       13,938 cells
                                                 cells (estimate)
 ==============================================  =================  =================
 
-The strips stand on a grid of 9.12 um, which gives channels of 11.04 um. The height
-is the width over 2.5, rounded to whole rows, and the band takes what is left under the strips.
+The strips stand on a grid of 9.12 um, which gives channels of 11.04 um. Strip 0 starts at the grid point
+nearest 60 um (x = 63.84 um), and strip 3 ends 60.48 um from the right edge. The height is the width over 2.5,
+rounded to whole rows, and the band takes what is left under the strips once they keep a row from the top edge
+(1,546.02 - 3.78 - 1,122.66 = 419.58 um).
 
 The top's own logic was first estimated at about 10,000 cells. The design needs 13,938 logic cells at
 synthesis (top_route5, RTL of 6cc52fb), and this is the size we now plan with. Synthesis for top_route6 (layout
@@ -495,9 +508,11 @@ The outline is fixed with the freeze:
 Level      Outline                 Derivation
 =========  ======================  ==========================================================================
 tpg_strip  928.32 x 1,122.66 um    width from two SRAMs, the 75 um gap and the side channels; height from
-                                   233,141 um2 of cells and 318,880 um2 of SRAMs at 53% (52.97% as built)
-tpg_top    3,870.72 x 1,546.02 um  four strips on a 9.12 um grid with 11.04 um channels and 62.16 um end
-                                   regions; height at 2.5:1 in whole rows (ratio 2.504)
+                                   233,141 um2 of cells and 318,880 um2 of SRAMs at 53% of the outline
+                                   (52.97% as built)
+tpg_top    3,870.72 x 1,546.02 um  four strips on a 9.12 um grid with 11.04 um channels and end regions of
+                                   63.84 um (left) and 60.48 um (right); height at 2.5:1 in whole rows
+                                   (ratio 2.504)
 =========  ======================  ==========================================================================
 
 Both floorplan scripts hold these figures. The strip's stops when a netlist's starting utilization in the
