@@ -87,11 +87,10 @@ whole width. The chip must therefore route nothing over the block on any layer. 
 from outside the outline on the pin's own layer.
 
 Every layer of both GDS lies inside the outline, so the chip's wiring may run right up to the block's edges.
-The views check ``check-views-outline`` holds each level's GDS to the outline in its LEF. On this layout it
-passed on the strip's GDS, with none of its 35 layers past 928.32 x 1,122.66 um. The top's LEF is not in our
-build yet, so the top's GDS was read on its own against the outline of 3,870.72 x 1,546.02 um, in database
-units: its 41 layers lie within 0 to 3,870.72 um and 0 to 1,546.02 um. The boundary layer fills the outline,
-and the TopMetal2 straps end exactly on the left and right edges.
+The views check ``check-views-outline`` holds each level's GDS to the outline in its LEF, in database units.
+On this layout (views written by ``make views`` from top_route7 / strip_route6) it passed at both levels: none
+of the strip's layers reaches past 928.32 x 1,122.66 um, and none of the top's past 3,870.72 x 1,546.02 um. The
+boundary layer fills the outline, and the TopMetal2 straps end exactly on the left and right edges.
 
 Clocks
 ------
@@ -265,10 +264,6 @@ What was not checked
   nominal supply. Dynamic drop and the current density of the chip's joins were not analysed.
 - Power is taken over one testbench workload at the typical corner, and the top adds the strips' power from
   the strip's own run, so it is an estimate for other workloads.
-- The top's LEF abstract and the rest of ``make views`` were not yet in our build when these notes were
-  written, so the obstructions of the top's abstract were not read back against the routing rule above, and
-  the outline check of the top's GDS was a read of its own (Routing over the block).
-- ``check-views-outline`` compares the edges in micrometres as floating-point numbers. Run on the top's GDS
-  against its outline, it flags the three layers that end exactly on the right edge (3,870,720 database units
-  read as 3,870.7200000000003 um), so it cannot pass on the top until it compares in database units.
+- The top's LEF was checked for its pins, their edges and their access from outside (``check-views-lef``),
+  not for every obstruction against the routing rule above.
 - Hold margins are thin, +0.007 ns in scan shift at the fast corner (signoff3, flat timing).
