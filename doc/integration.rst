@@ -6,9 +6,9 @@ inside. These notes give the chip team what it needs to place, power, clock, con
 ports' function, the ring protocol and the resets are specified in *Waiheke-TPG interface*.
 
 Unless a figure names another run, it comes from the current layout, top_route7 / strip_route6, both levels
-routed to GDS with the flow of commit 47590c8. Sign-off figures come from the whole sign-off runs signoff3,
-which ran on an earlier layout (top_route5 / strip_route4, same frozen RTL) whose cores still filled the
-outlines. The design is not signed off yet, and the run records keep the open items.
+routed to GDS with the flow of commit 47590c8. Sign-off figures come from the sign-off runs signoff4 on that
+layout (the strip's whole run, the top's whole run and its run top_rest7 of the checks that read the strip).
+The design is not signed off yet, and the run records keep the open items.
 
 Outline and placement
 ---------------------
@@ -52,9 +52,8 @@ y = 13.78 um + 40 um x k (39 straps, k = 0 to 38) and VDD 10 um above it (38 str
 39th would leave the core). The chip's grid joins them at their ends on the left and right edges, 78 ends of
 VSS and 76 of VDD.
 
-The sign-off's IR analysis of signoff3 fed the layout of that run at all 78 strap ends of each net, where the
-straps still stood at y = 10 um + 40 um x k (VSS) and 10 um above (VDD), 39 of each. A chip that joins fewer
-ends must check the drop again.
+The sign-off's IR analysis (top_rest7) fed the block at exactly these strap ends, 78 of VSS and 76 of VDD. A
+chip that joins fewer ends must check the drop again.
 
 Inside the block the TopMetal2 straps drop onto the TopMetal1 straps at every crossing. The top's TopMetal1
 straps are 3.28 um wide on a 39.36 um pitch (first at x = 10.32 um, 9.84 um from the core's left edge, VDD
@@ -67,16 +66,17 @@ from the TopMetal2 strap ends. The drop in the chip's own grid up to those ends 
 specification sets no figure for it.
 
 ==========================  ==========  =====================================================
-Drop                        Limit       Measured (signoff3, layout top_route5 / strip_route4)
+Drop                        Limit       Measured (signoff4, top_route7 / strip_route6)
 ==========================  ==========  =====================================================
-Strip, at its TopMetal1     2.0%        0.027% (0.32 mV), sign-off
-Top                         1.0%        0.257% (3.09 mV), sign-off
-Strip plus top              3.0%        0.284% on VDD, 0.270% on VSS, project's grid check
+Strip, at its TopMetal1     2.0%        0.026% (0.31 mV), sign-off
+Top                         1.0%        not yet reported on this layout
+Strip plus top              3.0%        not yet measured on this layout
 ==========================  ==========  =====================================================
 
-The block thus uses 0.284% of the 3%. If the chip counts its own drop to the strap ends against the same 3%,
-it may add up to 2.7% there, but that margin rests on the layout of signoff3 and its workload power, and the
-current layout has no measured drop yet.
+On signoff3's earlier layout, whose cores still filled the outlines, the top dropped 0.257% and strip plus top
+0.284% on VDD, so the block used under a tenth of the 3%. The drop of the current layout has not been
+reported yet (the sign-off run that measures it was stopped), so no margin for the chip's own grid is given
+here.
 
 Routing over the block
 ----------------------
@@ -205,9 +205,8 @@ synchronizer, so the tester controls both resets directly, and it holds them hig
 coefficients survive a scan test. The SRAMs themselves are not in the chains, and their BIST pins are tied
 inactive.
 
-On signoff3's layout the project's scan shift check shifted a pattern through all 22 chains of the
-gate-level netlists (each strip's four and the top's 18), and every chain passed. It has not run on the
-current layout.
+On the current layout the project's scan shift check shifted a pattern through all 22 chains of the
+gate-level netlists (each strip's four and the top's 18), and every chain passed.
 
 Register access
 ---------------
@@ -220,10 +219,10 @@ every 86 ring cycles is accepted.
 Power over the workload
 -----------------------
 
-Over the testbench's sustained workload window at the typical corner, sign-off run signoff3 measured
-102.6 mW for the block on the layout top_route5 / strip_route4. The four strips take 91.7 mW of it (22.92 mW
-each, 7.75 mW of that in the SRAMs), as the top's run takes the strip's power from the strip's own run. The
-current layout has no power figure yet.
+Over the testbench's sustained workload window at the typical corner, the strip's sign-off run (signoff4,
+strip_route6) measured 22.87 mW a strip, 7.75 mW of it in the SRAMs. The top's power check passed on
+top_route7 (top_rest7), which counts each strip with that figure, but the run was stopped before it wrote its
+total. On signoff3's earlier layout the block took 102.6 mW, 91.7 mW of it in the four strips.
 
 Views handed over
 -----------------
@@ -252,18 +251,19 @@ together as the fast corner.
 What was not checked
 --------------------
 
-- The current layout (top_route7 / strip_route6) has no whole sign-off run yet. Timing, IR drop, power, DRC
-  and LVS figures above come from signoff3 on an earlier layout, and only the pin table, the supply straps, the
-  clock figures, the scan chains and the outline of the GDS were read from the current one.
-- The insertion delays are the flow's extraction, without coupling capacitance and with one set of
-  parasitics for every corner. The sign-off's own figures on signoff3 were a clock latency of 2.34 ns and a
-  skew of 0.250 ns at the top's registers (slow).
+- No single ``make signoff`` from a clean checkout has run on this layout yet. The top's sign-off figures
+  come from its whole run and from top_rest7, which ran the checks that read the strip's run.
+- The insertion delays in the table above are the flow's extraction, without coupling capacitance and with
+  one set of parasitics for every corner. The sign-off's own figures on signoff4 are a clock latency of
+  2.32 ns and a skew of 0.175 ns at the top's registers (slow).
 - The top is timed by the strips' Liberty views, so paths that cross into a strip are estimates. Flat timing
-  on signoff3's netlists gave the same worst figures.
-- The IR drop of signoff3 assumes that the chip feeds all 78 strap ends of each net of that layout at the
-  nominal supply. Dynamic drop and the current density of the chip's joins were not analysed.
+  on signoff4's netlists and parasitics gave setup +0.682 ns and hold +0.046 ns (shift, fast), 40 ps below
+  the top's own hold figure.
+- The IR drop assumes that the chip feeds all strap ends of each net at the nominal supply. Dynamic drop and
+  the current density of the chip's joins were not analysed.
 - Power is taken over one testbench workload at the typical corner, and the top adds the strips' power from
   the strip's own run, so it is an estimate for other workloads.
 - The top's LEF was checked for its pins, their edges and their access from outside (``check-views-lef``),
   not for every obstruction against the routing rule above.
-- Hold margins are thin, +0.007 ns in scan shift at the fast corner (signoff3, flat timing).
+- The worst hold is +0.089 ns at the top and +0.087 ns in the strip (signoff4, fast corner, both modes), and
+  +0.046 ns in flat timing.

@@ -484,7 +484,8 @@ rounded to whole rows, and the band takes what is left under the strips once the
 
 The top's own logic was first estimated at about 10,000 cells. The design needs 13,938 logic cells at
 synthesis (top_route5, RTL of 6cc52fb), and this is the size we now plan with. Synthesis for top_route6 (layout
-of commit f0f33d5) gave 13,874 from the same RTL and script, reading the strip's later timing views. The extra
+of commit f0f33d5) gave 13,874 and for top_route7 (flow of commit 47590c8) 14,017, from the same RTL and
+script, reading the strip's later timing views. The extra
 size comes mostly from the spike filter's 16 compares. Each crystal compares 256 times its neighbour sum with the
 product of the 8-bit spike fraction and its 12-bit energy, so each compare holds an 8 x 12 multiplier, about 440
 cells. A synthesis with the hierarchy kept (commit fde6577) put about 11,100 cells in the spike filter, about

@@ -22,10 +22,14 @@ top_route4     top    GDS, signoff2     +0.496       0        +0.016        0   
 strip_current  strip  GDS               +0.909       0        +0.074        0         0 router, 0 deck  281,280
 strip_route4   strip  GDS, signoff3     +0.909       0        +0.074        0         0 router, 0 deck  281,283
 top_route5     top    GDS, signoff3     +0.402       0        +0.007        1, 0      0 router, 0 deck  233,952
+strip_route5   strip  GDS, signoff4     +0.909       0        +0.040        0         0 router, 0 deck  281,706
+top_route6     top    GDS               +0.290 flow  0        +0.077 flow   1, 0      0 (router)       n/r
+strip_route6   strip  GDS, signoff4     +0.913       0        +0.087        0         0 router, 0 deck  283,331
+top_route7     top    GDS, signoff4     +0.682       0        +0.089        0         0 router, n/r    237,011
 =============  =====  ================  ===========  =======  ============  ========  ===============  ==========
 
-n/r: not recorded by that run. top_route5's overflow is that of the run before and after the grid change
-(``top_route5.rst``). top_route1 reached global routing with 83 tracks of overflow and, after
+n/r: not recorded by that run. top_route7's deck DRC had not reported when its run was stopped. top_route5's overflow is that of the run before and after the grid change
+(``top_route5.rst``), top_route6's that of the run before and after the Metal3 adjustment (``route6.rst``). top_route1 reached global routing with 83 tracks of overflow and, after
 the change of guides and layer adjustments, routed globally with none, then failed detailed routing.
 
 Records of the runs that decided something:
@@ -40,6 +44,11 @@ Records of the runs that decided something:
 - ``signoff2.rst``: the top's second whole run, on top_route4, and a whole run of strip_route3's strip.
 - ``top_route5.rst``: global-route overflow beside the band's grid straps, and thinner via stacks.
 - ``signoff3.rst``: whole runs of both levels built from the frozen RTL.
+- ``route6.rst``: the vias at a tenth of their resistance in the flow's extraction, which hid the top's thin
+  hold; the top's Metal3 adjustment.
+- ``route7.rst``: rails, straps and wells past both outlines, and cores kept a row and a site inside them.
+- ``signoff4.rst``: whole runs of strip_route5, strip_route6 and top_route7, and the records that the sign-off
+  wrote.
 - ``first_synthesis.rst``, ``mutants1.rst`` and ``mutants2.rst``: the choice of N_MUL, and the mutant draws,
   their survivors and coverage.
 - ``ci_mutants.rst``: both levels' mutant draws and coverage in CI, and the survivors of those draws.
