@@ -9,24 +9,24 @@ that cross into a strip. Cell area leaves out fill. Overflow is the global route
 adjusted capacity. DRC count is the router's markers after detailed routing, and the kit's deck where it
 ran.
 
-=============  =====  ================  ===========  =======  ============  ========  ===============  ==========
-Run            Level  Stage reached     WNS (ns)     TNS      Hold WNS      Overflow  DRC count        Cell area
-=============  =====  ================  ===========  =======  ============  ========  ===============  ==========
-strip_route1   strip  GDS               +0.878       0        +0.037        0         0 (router)       n/r
-strip_route2   strip  GDS               +0.818       0        +0.031        0         0 (router)       279,942
-top_route1     top    detailed route    n/r          n/r      n/r           83, 0     1,742 (router)   n/r
-top_route2     top    GDS               +0.480       0        -0.125        0         0 (router)       221,115
-strip_route3   strip  GDS, signoff2     +0.827       0        +0.082        0         0 router, 0 deck  281,036
-top_route3     top    GDS, signoff1     -0.168       -0.438   n/r           0         0 (router)       n/r
-top_route4     top    GDS, signoff2     +0.496       0        +0.016        0         0 router, 0 deck  236,286
-strip_current  strip  GDS               +0.909       0        +0.074        0         0 router, 0 deck  281,280
-strip_route4   strip  GDS, signoff3     +0.909       0        +0.074        0         0 router, 0 deck  281,283
-top_route5     top    GDS, signoff3     +0.402       0        +0.007        1, 0      0 router, 0 deck  233,952
-strip_route5   strip  GDS, signoff4     +0.909       0        +0.040        0         0 router, 0 deck  281,706
-top_route6     top    GDS               +0.290 flow  0        +0.077 flow   1, 0      0 (router)       n/r
-strip_route6   strip  GDS, signoff4     +0.913       0        +0.087        0         0 router, 0 deck  283,331
-top_route7     top    GDS, signoff4     +0.682       0        +0.089        0         0 router, n/r    237,011
-=============  =====  ================  ===========  =======  ============  ========  ===============  ==========
+=============  =====  ==============  ===========  ======  ===========  ========  ================  =========
+Run            Level  Stage reached   WNS (ns)     TNS     Hold WNS     Overflow  DRC count         Cell area
+=============  =====  ==============  ===========  ======  ===========  ========  ================  =========
+strip_route1   strip  GDS             +0.878       0       +0.037       0         0 (router)        n/r
+strip_route2   strip  GDS             +0.818       0       +0.031       0         0 (router)        279,942
+top_route1     top    detailed route  n/r          n/r     n/r          83, 0     1,742 (router)    n/r
+top_route2     top    GDS             +0.480       0       -0.125       0         0 (router)        221,115
+strip_route3   strip  GDS, signoff2   +0.827       0       +0.082       0         0 router, 0 deck  281,036
+top_route3     top    GDS, signoff1   -0.168       -0.438  n/r          0         0 (router)        n/r
+top_route4     top    GDS, signoff2   +0.496       0       +0.016       0         0 router, 0 deck  236,286
+strip_current  strip  GDS             +0.909       0       +0.074       0         0 router, 0 deck  281,280
+strip_route4   strip  GDS, signoff3   +0.909       0       +0.074       0         0 router, 0 deck  281,283
+top_route5     top    GDS, signoff3   +0.402       0       +0.007       1, 0      0 router, 0 deck  233,952
+strip_route5   strip  GDS, signoff4   +0.909       0       +0.040       0         0 router, 0 deck  281,706
+top_route6     top    GDS             +0.290 flow  0       +0.077 flow  1, 0      0 (router)        n/r
+strip_route6   strip  GDS, signoff4   +0.913       0       +0.087       0         0 router, 0 deck  283,331
+top_route7     top    GDS, signoff4   +0.682       0       +0.089       0         0 router, n/r     237,011
+=============  =====  ==============  ===========  ======  ===========  ========  ================  =========
 
 n/r: not recorded by that run. top_route7's deck DRC had not reported when its run was stopped. top_route5's overflow is that of the run before and after the grid change
 (``top_route5.rst``), top_route6's that of the run before and after the Metal3 adjustment (``route6.rst``). top_route1 reached global routing with 83 tracks of overflow and, after

@@ -1,5 +1,5 @@
 Via resistance in the flow's extraction (strip_route5, top_route6)
-=================================================================
+==================================================================
 
 signoff3 read the top's worst hold as +0.007 ns (shift mode, fast corner) on the configuration transfer's
 path from ``u_config.u_transfer.holding[4]`` (ring_clk) to the D pin of ``core_data[4]`` (core_clk). The

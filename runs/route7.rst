@@ -1,5 +1,5 @@
 Geometry past the outline (strip_route6, top_route7)
-===================================================
+====================================================
 
 While the hand-off views were written, their LEF check and a look at the GDS found metal outside both
 outlines. Both floorplans set the core equal to the die, so the rows ran from edge to edge:

@@ -49,21 +49,21 @@ A second whole run on the same layout, with ``runs/signoff.csv`` holding those f
 Its figures equal the first run's, as the table below gives them. The RTL check is its critical path: it runs in the sign-off's own process on one
 core (14 GB) and took 5,111 s, while every other check had ended after 1,099 s.
 
-=====================================  ======================  ======================  ======================
-Figure (sign-off)                      signoff3 (strip_route4) signoff4 (strip_route5) signoff4 (strip_route6)
-=====================================  ======================  ======================  ======================
-setup, func, slow                      +0.909 ns               +0.909 ns               +0.913 ns
-hold, func: slow / typ / fast          n/r                     +0.201 / +0.093 / +0.040  +0.273 / +0.167 / +0.087
-hold, shift: slow / typ / fast         n/r                     +0.307 / +0.168 / +0.085  +0.336 / +0.181 / +0.087
-scan shift setup, slow                 +13.219 ns              +14.329 ns              +13.653 ns
-clock latency, skew, port skew (slow)  1.14, 0.076, 0.039 ns   1.07, 0.119, 0.066 ns   1.17, 0.119, 0.046 ns
-placed cells, cell area                19,418, 281,283 um2     19,390, 281,706 um2     19,579, 283,331 um2
-power over the workload window         22.92 mW                22.66 mW                22.87 mW (7.75 mW SRAMs)
-static IR drop at the TopMetal1 pins   0.027%                  0.027%                  0.026% (0.31 mV)
-DRC, LVS                               0, pass                 0, pass                 0, pass
-coverage, lines and branches           100%, 99.3%             100%, 99.3%             100%, 99.3%
-mutants, all and control               25 of 30, 19 of 20      27 of 30, 19 of 20      27 of 30, 19 of 20
-=====================================  ======================  ======================  ======================
+=====================================  =======================  ========================  ========================
+Figure (sign-off)                      signoff3 (strip_route4)  signoff4 (strip_route5)   signoff4 (strip_route6)
+=====================================  =======================  ========================  ========================
+setup, func, slow                      +0.909 ns                +0.909 ns                 +0.913 ns
+hold, func: slow / typ / fast          n/r                      +0.201 / +0.093 / +0.040  +0.273 / +0.167 / +0.087
+hold, shift: slow / typ / fast         n/r                      +0.307 / +0.168 / +0.085  +0.336 / +0.181 / +0.087
+scan shift setup, slow                 +13.219 ns               +14.329 ns                +13.653 ns
+clock latency, skew, port skew (slow)  1.14, 0.076, 0.039 ns    1.07, 0.119, 0.066 ns     1.17, 0.119, 0.046 ns
+placed cells, cell area                19,418, 281,283 um2      19,390, 281,706 um2       19,579, 283,331 um2
+power over the workload window         22.92 mW                 22.66 mW                  22.87 mW (7.75 mW SRAMs)
+static IR drop at the TopMetal1 pins   0.027%                   0.027%                    0.026% (0.31 mV)
+DRC, LVS                               0, pass                  0, pass                   0, pass
+coverage, lines and branches           100%, 99.3%              100%, 99.3%               100%, 99.3%
+mutants, all and control               25 of 30, 19 of 20       27 of 30, 19 of 20        27 of 30, 19 of 20
+=====================================  =======================  ========================  ========================
 
 The strip's worst hold was +0.040 ns on strip_route5 (func, fast), where the flow's final report had read
 +0.056 ns. On strip_route6 it is +0.087 ns, where the flow read +0.095 ns, 8 ps above the sign-off.
@@ -88,18 +88,18 @@ those names; it measures ``die_width_um`` and ``die_height_um`` (3,870.72 and 1,
 inside 2.49 to 2.51). The goal stays on ``signoff/pending``, and a goal ``die_aspect`` in
 ``signoff/tpg_top.toml`` bounds the same ratio on the measured figures.
 
-=====================================  ======================  ======================
-Figure (sign-off)                      signoff3 (top_route5)   signoff4 (top_route7)
-=====================================  ======================  ======================
+=====================================  ========================  ========================
+Figure (sign-off)                      signoff3 (top_route5)     signoff4 (top_route7)
+=====================================  ========================  ========================
 setup, func: slow / typ / fast         +0.402 / +2.246 / +2.917  +0.682 / +2.239 / +2.861
 hold, func: slow / typ / fast          +0.291 / +0.141 / +0.054  +0.382 / +0.193 / +0.089
 hold, shift: slow / typ / fast         +0.154 / +0.066 / +0.007  +0.382 / +0.193 / +0.089
-scan shift setup, slow                 +13.914 ns              +14.332 ns
-clock latency, skew, port skew (slow)  2.34, 0.250, 0.145 ns   2.32, 0.175, 0.034 ns
-logic cells at synthesis               13,938                  14,017
-coverage, lines and branches           100%, 99.6%             100%, 99.6%
-mutants, all and control               28 of 30, 19 of 20      28 of 30, 19 of 20
-=====================================  ======================  ======================
+scan shift setup, slow                 +13.914 ns                +14.332 ns
+clock latency, skew, port skew (slow)  2.34, 0.250, 0.145 ns     2.32, 0.175, 0.034 ns
+logic cells at synthesis               13,938                    14,017
+coverage, lines and branches           100%, 99.6%               100%, 99.6%
+mutants, all and control               28 of 30, 19 of 20        28 of 30, 19 of 20
+=====================================  ========================  ========================
 
 The shift-mode hold path of signoff3 (``holding`` to ``core_data`` in the top's configuration transfer) is no
 longer among the worst ones. The worst hold, +0.089 ns at the fast corner in both modes, runs from the input
