@@ -88,9 +88,8 @@ What the second reading added to the arguments:
 Open
 ----
 
-- The ``lock`` check is N/A in CI: a clean clone has no ``../shared/lock``, so CI compares no locked file
-  (``there is no ../shared/lock, so nothing was compared`` in every CI run of the sign-off). Only the
-  worktrees that have the lock folder beside them run it.
+- The ``lock`` check compares the project's limits only where the locked copies stand beside the checkout.
+  In a clone without them it reports N/A, so such a CI run compares no locked file.
 - The whole CI run used 77 min of processor time in 11.8 min, about 6.5 cores on average. The split of 8
   and 7 cores keeps the two steps within the machine, and no other split was tried.
 - No second seed was drawn for the strip in CI, and no bench change was made, so the bench was not rerun
