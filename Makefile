@@ -197,7 +197,8 @@ include scripts/views.mk
 
 # Sign-off: every level rebuilt to GDS and its hand-off views written, the sign-off of the strip and then of
 # the top, each a whole run, then the project's own checks, the views' among them. OWN_CHECKS names the make targets of those checks; every one runs, and
-# the target fails if any run or check failed.
+# the target fails unless both levels give SIGNOFF PASS and every own check passed. An OPEN verdict exits 0
+# from the command, so the verdict is read from each level's report.
 OWN_CHECKS ?=
 SIGNOFF_JOBS ?= 8
 # RELEASE=1 applies the command's release bars (nothing may be open); RECORD=1 writes the runs' figures
@@ -214,13 +215,20 @@ layouts:
 # nothing.
 signoff: layouts view-files
 	@mkdir -p build/signoff; rm -f build/signoff/failed.txt; \
-	signoff run signoff/tpg_strip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tpg_strip || echo tpg_strip >> build/signoff/failed.txt; \
-	signoff run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tpg_top || echo tpg_top >> build/signoff/failed.txt
+	signoff run signoff/tpg_strip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tpg_strip; \
+	signoff run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tpg_top
+	@$(call signoff_verdicts,build/signoff,build/signoff/failed.txt)
 	@for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || echo $$check >> build/signoff/failed.txt; \
 	done
-	@if [ -s build/signoff/failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff/failed.txt)"; exit 1; fi; \
-	echo "signoff: every level and own check passed"
+	@if [ -s build/signoff/failed.txt ]; then echo "signoff: not signed off: $$(tr '\n' ' ' < build/signoff/failed.txt)"; exit 1; fi; \
+	echo "signoff: both levels SIGNOFF PASS, every own check passed"
+
+# $(call signoff_verdicts,FOLDER,LIST): appends each level whose report is missing or not PASS to LIST
+signoff_verdicts = for level in tpg_strip tpg_top; do \
+	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1)/$$level/report.json 2>/dev/null || echo "no report"); \
+	    [ "$$verdict" = PASS ] || echo "$$level ($$verdict)" >> $(2); \
+	done
 
 # Pictures of the routed levels for the run records: make pictures RUN=name
 RUN ?= latest
