@@ -6,9 +6,10 @@ inside. These notes give the chip team what it needs to place, power, clock, con
 ports' function, the ring protocol and the resets are specified in *Waiheke-TPG interface*.
 
 Unless a figure names another run, it comes from the current layout, top_route7 / strip_route6, both levels
-routed to GDS with the flow of commit 47590c8. Sign-off figures come from the sign-off runs signoff4 on that
-layout (the strip's whole run, the top's whole run and its run top_rest7 of the checks that read the strip).
-The design is not signed off yet, and the run records keep the open items.
+routed to GDS with the flow of commit 47590c8. Sign-off figures come from signoff5, one ``make signoff``
+from a clean checkout of commit 55a83d9, which rebuilt that layout byte for byte. The strip gave SIGNOFF
+PASS there and the top SIGNOFF OPEN, on a locked goal that names figures the sign-off does not measure, so
+the design is not signed off yet. The run records keep the open items.
 
 Outline and placement
 ---------------------
@@ -52,7 +53,7 @@ y = 13.78 um + 40 um x k (39 straps, k = 0 to 38) and VDD 10 um above it (38 str
 39th would leave the core). The chip's grid joins them at their ends on the left and right edges, 78 ends of
 VSS and 76 of VDD.
 
-The sign-off's IR analysis (top_rest7) fed the block at exactly these strap ends, 78 of VSS and 76 of VDD. A
+The sign-off's IR analysis (signoff5) fed the block at exactly these strap ends, 78 of VSS and 76 of VDD. A
 chip that joins fewer ends must check the drop again.
 
 Inside the block the TopMetal2 straps drop onto the TopMetal1 straps at every crossing. The top's TopMetal1
@@ -66,17 +67,14 @@ from the TopMetal2 strap ends. The drop in the chip's own grid up to those ends 
 specification sets no figure for it.
 
 ==========================  ==========  =====================================================
-Drop                        Limit       Measured (signoff4, top_route7 / strip_route6)
+Drop                        Limit       Measured (signoff5, top_route7 / strip_route6)
 ==========================  ==========  =====================================================
 Strip, at its TopMetal1     2.0%        0.026% (0.31 mV), sign-off
-Top                         1.0%        not yet reported on this layout
-Strip plus top              3.0%        not yet measured on this layout
+Top                         1.0%        0.257% VDD (3.08 mV), 0.244% VSS (2.93 mV), sign-off
+Strip plus top              3.0%        0.280% VDD (3.37 mV), 0.270% VSS (3.24 mV), own check
 ==========================  ==========  =====================================================
 
-On signoff3's earlier layout, whose cores still filled the outlines, the top dropped 0.257% and strip plus top
-0.284% on VDD, so the block used under a tenth of the 3%. The drop of the current layout has not been
-reported yet (the sign-off run that measures it was stopped), so no margin for the chip's own grid is given
-here.
+The block uses under a tenth of its 3% share, with the chip feeding every strap end as above.
 
 Routing over the block
 ----------------------
@@ -219,10 +217,9 @@ every 86 ring cycles is accepted.
 Power over the workload
 -----------------------
 
-Over the testbench's sustained workload window at the typical corner, the strip's sign-off run (signoff4,
-strip_route6) measured 22.87 mW a strip, 7.75 mW of it in the SRAMs. The top's power check passed on
-top_route7 (top_rest7), which counts each strip with that figure, but the run was stopped before it wrote its
-total. On signoff3's earlier layout the block took 102.6 mW, 91.7 mW of it in the four strips.
+Over the testbench's sustained workload window at the typical corner, the strip's sign-off run (signoff5,
+strip_route6) measured 22.87 mW a strip, 7.75 mW of it in the SRAMs. The whole block took 102.23 mW on
+top_route7 (signoff5), 91.49 mW of it in the four strips, each counted at the strip's own figure.
 
 Views handed over
 -----------------
@@ -251,13 +248,13 @@ together as the fast corner.
 What was not checked
 --------------------
 
-- No single ``make signoff`` from a clean checkout has run on this layout yet. The top's sign-off figures
-  come from its whole run and from top_rest7, which ran the checks that read the strip's run.
+- The top's sign-off is OPEN on the specification's locked goal ``outline_aspect``, which names figures the
+  sign-off does not measure. The same ratio, 2.504, passes as the goal ``die_aspect`` on the measured die.
 - The insertion delays in the table above are the flow's extraction, without coupling capacitance and with
-  one set of parasitics for every corner. The sign-off's own figures on signoff4 are a clock latency of
+  one set of parasitics for every corner. The sign-off's own figures in signoff5 are a clock latency of
   2.32 ns and a skew of 0.175 ns at the top's registers (slow).
 - The top is timed by the strips' Liberty views, so paths that cross into a strip are estimates. Flat timing
-  on signoff4's netlists and parasitics gave setup +0.682 ns and hold +0.046 ns (shift, fast), 40 ps below
+  on signoff5's netlists and parasitics gave setup +0.682 ns and hold +0.046 ns (shift, fast), 40 ps below
   the top's own hold figure.
 - The IR drop assumes that the chip feeds all strap ends of each net at the nominal supply. Dynamic drop and
   the current density of the chip's joins were not analysed.
@@ -265,5 +262,5 @@ What was not checked
   the strip's own run, so it is an estimate for other workloads.
 - The top's LEF was checked for its pins, their edges and their access from outside (``check-views-lef``),
   not for every obstruction against the routing rule above.
-- The worst hold is +0.089 ns at the top and +0.087 ns in the strip (signoff4, fast corner, both modes), and
+- The worst hold is +0.089 ns at the top and +0.087 ns in the strip (signoff5, fast corner, both modes), and
   +0.046 ns in flat timing.

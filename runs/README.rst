@@ -24,11 +24,11 @@ strip_route4   strip  GDS, signoff3   +0.909       0       +0.074       0       
 top_route5     top    GDS, signoff3   +0.402       0       +0.007       1, 0      0 router, 0 deck  233,952
 strip_route5   strip  GDS, signoff4   +0.909       0       +0.040       0         0 router, 0 deck  281,706
 top_route6     top    GDS             +0.290 flow  0       +0.077 flow  1, 0      0 (router)        n/r
-strip_route6   strip  GDS, signoff4   +0.913       0       +0.087       0         0 router, 0 deck  283,331
-top_route7     top    GDS, signoff4   +0.682       0       +0.089       0         0 router, n/r     237,011
+strip_route6   strip  GDS, signoff5   +0.913       0       +0.087       0         0 router, 0 deck  283,331
+top_route7     top    GDS, signoff5   +0.682       0       +0.089       0         0 router, 0 deck  237,011
 =============  =====  ==============  ===========  ======  ===========  ========  ================  =========
 
-n/r: not recorded by that run. top_route7's deck DRC had not reported when its run was stopped. top_route5's overflow is that of the run before and after the grid change
+n/r: not recorded by that run. top_route5's overflow is that of the run before and after the grid change
 (``top_route5.rst``), top_route6's that of the run before and after the Metal3 adjustment (``route6.rst``). top_route1 reached global routing with 83 tracks of overflow and, after
 the change of guides and layer adjustments, routed globally with none, then failed detailed routing.
 
@@ -49,6 +49,9 @@ Records of the runs that decided something:
 - ``route7.rst``: rails, straps and wells past both outlines, and cores kept a row and a site inside them.
 - ``signoff4.rst``: whole runs of strip_route5, strip_route6 and top_route7, and the records that the sign-off
   wrote.
+- ``signoff5.rst``: one ``make signoff`` from a clean clone of 55a83d9, which rebuilt strip_route6 and
+  top_route7 byte for byte: the strip SIGNOFF PASS, the top SIGNOFF OPEN on the locked goal alone, every own
+  check passing, and where the run's five hours went.
 - ``first_synthesis.rst``, ``mutants1.rst`` and ``mutants2.rst``: the choice of N_MUL, and the mutant draws,
   their survivors and coverage.
 - ``ci_mutants.rst``: both levels' mutant draws and coverage in CI, and the survivors of those draws.
