@@ -4,8 +4,8 @@ VIEW_LEVELS := tpg_strip tpg_top
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_FILES := $(foreach level,$(VIEW_LEVELS),$(VIEWS)/$(level).gds $(VIEWS)/$(level).lef $(VIEWS)/$(level).v \
-                $(VIEWS)/$(level).pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level).$(corner).lib \
-                $(VIEWS)/$(level).$(corner).spef) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(level).$(mode).sdc))
+                $(VIEWS)/$(level).pg.v $(VIEWS)/$(level).nominal.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level).$(corner).lib) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(level).$(mode).sdc))
 VIEW_CHECKS := build/checks/views
 ifeq ($(CHECK_STAGE),final)
 OWN_CHECKS += check-views
@@ -40,21 +40,21 @@ $(VIEWS)/tpg_top.lef $(VIEWS)/tpg_top.slow.lib $(VIEWS)/tpg_top.typ.lib $(VIEWS)
 	$(call layout_stage,$(top_env) CORNER=typ VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP)/logs/12_abstract_typ.log)
 	$(call layout_stage,$(top_env) CORNER=slow VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP)/logs/12_abstract_slow.log)
 
-# Netlists and parasitics. The kit's extraction rules are nominal only: each level is extracted once and
-# that extraction is written under each corner's name, unscaled (see the manifest's notes).
-$(VIEWS)/tpg_strip.v $(VIEWS)/tpg_strip.pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tpg_strip.$(corner).spef) &: \
+# Netlists and parasitics. The extraction rules that the layout and the sign-off use hold one nominal corner:
+# each level is extracted once, into LEVEL.nominal.spef, which serves all three corners (see the manifest's notes).
+$(VIEWS)/tpg_strip.v $(VIEWS)/tpg_strip.pg.v $(VIEWS)/tpg_strip.nominal.spef &: \
         $(STRIP)/final.odb flow/handoff.tcl flow/lib.tcl flow/wire_rc.tcl
 	$(call layout_stage,$(strip_env) VIEWS_DIR=$(VIEWS),flow/handoff.tcl,$(STRIP)/logs/13_handoff.log)
-$(VIEWS)/tpg_top.v $(VIEWS)/tpg_top.pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tpg_top.$(corner).spef) &: \
+$(VIEWS)/tpg_top.v $(VIEWS)/tpg_top.pg.v $(VIEWS)/tpg_top.nominal.spef &: \
         $(TOP)/final.odb $(VIEWS)/tpg_strip.slow.lib flow/handoff.tcl flow/lib.tcl flow/wire_rc.tcl
 	$(call layout_stage,$(top_env) VIEWS_DIR=$(VIEWS),flow/handoff.tcl,$(TOP)/logs/13_handoff.log)
 
 # Plain SDC of each mode, with the three corners loaded and the parasitics read
-view_sdc = $(call layout_stage,$(2) CORNERS="$(VIEW_CORNERS)" SPEF=$(VIEWS)/$(1).typ.spef SDC_FILE=constraints/$(1).$(3).sdc \
+view_sdc = $(call layout_stage,$(2) CORNERS="$(VIEW_CORNERS)" SPEF=$(VIEWS)/$(1).nominal.spef SDC_FILE=constraints/$(1).$(3).sdc \
            SDC_OUT=$(VIEWS)/$(1).$(3).sdc,flow/handoff_sdc.tcl,$(4)/logs/13_sdc_$(3).log)
-$(VIEWS)/tpg_strip.%.sdc: $(STRIP)/final.odb $(VIEWS)/tpg_strip.typ.spef constraints/tpg_strip.sdc constraints/tpg_strip.%.sdc flow/handoff_sdc.tcl
+$(VIEWS)/tpg_strip.%.sdc: $(STRIP)/final.odb $(VIEWS)/tpg_strip.nominal.spef constraints/tpg_strip.sdc constraints/tpg_strip.%.sdc flow/handoff_sdc.tcl
 	$(call view_sdc,tpg_strip,$(strip_env),$*,$(STRIP))
-$(VIEWS)/tpg_top.%.sdc: $(TOP)/final.odb $(VIEWS)/tpg_top.typ.spef constraints/tpg_top.sdc constraints/tpg_top.%.sdc flow/handoff_sdc.tcl \
+$(VIEWS)/tpg_top.%.sdc: $(TOP)/final.odb $(VIEWS)/tpg_top.nominal.spef constraints/tpg_top.sdc constraints/tpg_top.%.sdc flow/handoff_sdc.tcl \
                         $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tpg_strip.$(corner).lib)
 	$(call view_sdc,tpg_top,$(top_env),$*,$(TOP))
 

@@ -14,9 +14,13 @@ MODES = {"func": "functional mode", "shift": "scan shift mode"}
 
 NOTES = """\
 # Notes
-# The SPEF of each level is one extraction with the kit's nominal rules, which hold no other corner. The
-#   same extraction is written under the slow, typ and fast names and carries no scaling, so the three
-#   files are equal; corner RC must come from the chip's own extraction where it matters.
+# LEVEL.nominal.spef is the level's one extraction, with the kit's pattern-based extraction rules
+#   (libs.tech/librelane/openrcx/IHP_rcx_patterns.rules, one nominal corner), the rules that the layout
+#   and the sign-off extract with. It serves the slow, typical and fast timing views alike: the sign-off
+#   times all three corners on this one extraction. The same folder of the kit holds min, nom and max rules
+#   made for another extractor's tables; neither the layout nor the sign-off uses them, and on the strip
+#   they give 2.2 to 2.8 times the pattern rules' wire capacitance, so no corner file is made from them.
+#   Corner RC, where it matters, must come from the chip's own extraction.
 # The netlist LEVEL.v leaves out the cells with no output (fill, decap and antenna diodes). LEVEL.pg.v
 #   holds every cell of the layout with its supply pins.
 # The SDC files are written by the timer from the final database with the mode's constraints read: clocks
@@ -32,7 +36,7 @@ def describe(name):
         (r"^(\w+)\.(slow|typ|fast)\.lib$", lambda m: f"Liberty timing view, {CORNERS[m[2]]}"),
         (r"^(\w+)\.pg\.v$", lambda m: "final netlist with supplies, every cell"),
         (r"^(\w+)\.v$", lambda m: "final netlist without supplies, no fill, decap or antenna cells"),
-        (r"^(\w+)\.(slow|typ|fast)\.spef$", lambda m: f"parasitics for the {CORNERS[m[2]]}: the nominal extraction"),
+        (r"^(\w+)\.nominal\.spef$", lambda m: "parasitics, the one nominal extraction; serves the slow, typical and fast corners"),
         (r"^(\w+)\.(func|shift)\.sdc$", lambda m: f"constraints of the {MODES[m[2]]}, plain SDC"),
     ]
     for pattern, text in patterns:
