@@ -23,11 +23,11 @@ tpg_top,bench_workload_start_ns,931114
 tpg_top,cell_area_um2,237011
 tpg_top,core_area_um2,5.95347e+06
 tpg_top,die_area_um2,5.98421e+06
-tpg_top,die_aspect,2.50367
 tpg_top,excepted_endpoints,2306
 tpg_top,exceptions,12
 tpg_top,hold_slack_ns,0.089351
 tpg_top,max_delays_ns,244.999
+tpg_top,outline_aspect,2.50367
 tpg_top,period_ns,8.333
 tpg_top,power_mw,102.234
 tpg_top,setup_slack_ns,0.681788
