@@ -230,7 +230,14 @@ Views handed over
 - LEF abstracts of the strip and of the top
 - Liberty timing views of both levels at the slow, typical and fast corners
 - gate-level netlists of both levels, with and without supply pins
-- SPEF of each level at each corner
+- one SPEF of each level, ``LEVEL.nominal.spef``: the level's one extraction with the kit's pattern-based
+  extraction rules, which hold a single nominal corner. It serves the slow, typical and fast timing views
+  alike, as it does in the sign-off, which times all three corners on the same extraction. The same folder of
+  the kit (``libs.tech/librelane/openrcx``) also holds min, nom and max rules made for another extractor's
+  tables; neither the layout nor the sign-off uses them, and on the strip they give 287, 326 and 364 pF of wire
+  capacitance against 129 pF from the pattern rules (``make rcx-probe`` on strip_route6; not a sign-off
+  figure), so no corner file is made from them. Corner RC, where it matters, must come from the chip's own
+  extraction.
 - the SDC of each mode, functional and scan shift
 - a manifest of the files
 

@@ -91,3 +91,13 @@ check-views-outline:
 	done; exit $$status
 
 FORCE:
+
+# Wire capacitance of the routed strip under each extraction rules file of the kit, for the manifest's note
+# on the SPEF: make rcx-probe
+RCX_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RCX_PROBE := build/rcx_probe
+.PHONY: rcx-probe
+rcx-probe:
+	test -f $(STRIP)/final.odb || { echo "FAIL  no $(STRIP)/final.odb: build the strip first"; exit 1; }
+	$(call layout_stage,DB=$(STRIP)/final.odb OUT=$(RCX_PROBE) RULES="$(foreach name,IHP_rcx_patterns ihp-sg13g2.min.magic ihp-sg13g2.nom.magic ihp-sg13g2.max.magic,$(RCX_KIT)/$(name).rules)",scripts/rcx_rules_probe.tcl,$(RCX_PROBE)/probe.log)
+	python3 scripts/spef_total_cap.py $(foreach name,IHP_rcx_patterns ihp-sg13g2.min.magic ihp-sg13g2.nom.magic ihp-sg13g2.max.magic,$(RCX_PROBE)/$(name).spef)

@@ -19,7 +19,8 @@ NOTES = """\
 #   and the sign-off extract with. It serves the slow, typical and fast timing views alike: the sign-off
 #   times all three corners on this one extraction. The same folder of the kit holds min, nom and max rules
 #   made for another extractor's tables; neither the layout nor the sign-off uses them, and on the strip
-#   they give 2.2 to 2.8 times the pattern rules' wire capacitance, so no corner file is made from them.
+#   they give 2.2 to 2.8 times the pattern rules' wire capacitance (make rcx-probe), so no corner file is
+#   made from them.
 #   Corner RC, where it matters, must come from the chip's own extraction.
 # The netlist LEVEL.v leaves out the cells with no output (fill, decap and antenna diodes). LEVEL.pg.v
 #   holds every cell of the layout with its supply pins.
