@@ -6,10 +6,11 @@ inside. These notes give the chip team what it needs to place, power, clock, con
 ports' function, the ring protocol and the resets are specified in *Waiheke-TPG interface*.
 
 Unless a figure names another run, it comes from the current layout, top_route7 / strip_route6, both levels
-routed to GDS with the flow of commit 47590c8. Sign-off figures come from signoff5, one ``make signoff``
-from a clean checkout of commit 55a83d9, which rebuilt that layout byte for byte. The strip gave SIGNOFF
-PASS there and the top SIGNOFF OPEN, on a locked goal that names figures the sign-off does not measure, so
-the design is not signed off yet. The run records keep the open items.
+routed to GDS with the flow of commit 47590c8. Sign-off figures come from signoff6, the release run of
+release 1.0: one ``make signoff RELEASE=1`` from a clean checkout of commit 912c0cd, which rebuilt that
+layout byte for byte. Both levels gave SIGNOFF PASS under the sign-off command's release bars, with nothing
+pending and every one of the project's own checks passing. The weaknesses that remain are listed under
+"What was not checked" below.
 
 Outline and placement
 ---------------------
@@ -53,7 +54,7 @@ y = 13.78 um + 40 um x k (39 straps, k = 0 to 38) and VDD 10 um above it (38 str
 39th would leave the core). The chip's grid joins them at their ends on the left and right edges, 78 ends of
 VSS and 76 of VDD.
 
-The sign-off's IR analysis (signoff5) fed the block at exactly these strap ends, 78 of VSS and 76 of VDD. A
+The sign-off's IR analysis (signoff6) fed the block at exactly these strap ends, 78 of VSS and 76 of VDD. A
 chip that joins fewer ends must check the drop again.
 
 Inside the block the TopMetal2 straps drop onto the TopMetal1 straps at every crossing. The top's TopMetal1
@@ -67,9 +68,9 @@ from the TopMetal2 strap ends. The drop in the chip's own grid up to those ends 
 specification sets no figure for it.
 
 ==========================  ==========  =====================================================
-Drop                        Limit       Measured (signoff5, top_route7 / strip_route6)
+Drop                        Limit       Measured (signoff6, top_route7 / strip_route6)
 ==========================  ==========  =====================================================
-Strip, at its TopMetal1     2.0%        0.026% (0.31 mV), sign-off
+Strip, at its TopMetal1     2.0%        0.024% VDD (0.29 mV), 0.026% VSS (0.31 mV), sign-off
 Top                         1.0%        0.257% VDD (3.08 mV), 0.244% VSS (2.93 mV), sign-off
 Strip plus top              3.0%        0.280% VDD (3.37 mV), 0.270% VSS (3.24 mV), own check
 ==========================  ==========  =====================================================
@@ -217,9 +218,9 @@ every 86 ring cycles is accepted.
 Power over the workload
 -----------------------
 
-Over the testbench's sustained workload window at the typical corner, the strip's sign-off run (signoff5,
+Over the testbench's sustained workload window at the typical corner, the strip's sign-off run (signoff6,
 strip_route6) measured 22.87 mW a strip, 7.75 mW of it in the SRAMs. The whole block took 102.23 mW on
-top_route7 (signoff5), 91.49 mW of it in the four strips, each counted at the strip's own figure.
+top_route7 (signoff6), 91.49 mW of it in the four strips, each counted at the strip's own figure.
 
 Views handed over
 -----------------
@@ -255,13 +256,15 @@ together as the fast corner.
 What was not checked
 --------------------
 
-- The top's sign-off is OPEN on the specification's locked goal ``outline_aspect``, which names figures the
-  sign-off does not measure. The same ratio, 2.504, passes as the goal ``die_aspect`` on the measured die.
+- The release run's DRC ran the sign-off command's 590-rule deck: under the release bars it leaves out the
+  kit's extra rules for a design of over 10,000 cells. The full 862 rules ran in signoff5 on the same GDS
+  files (SHA-256 equal), with 0 markers at both levels.
+- The SPEF handed over is one nominal extraction (see Views handed over); corner RC was not extracted.
 - The insertion delays in the table above are the flow's extraction, without coupling capacitance and with
-  one set of parasitics for every corner. The sign-off's own figures in signoff5 are a clock latency of
+  one set of parasitics for every corner. The sign-off's own figures in signoff6 are a clock latency of
   2.32 ns and a skew of 0.175 ns at the top's registers (slow).
 - The top is timed by the strips' Liberty views, so paths that cross into a strip are estimates. Flat timing
-  on signoff5's netlists and parasitics gave setup +0.682 ns and hold +0.046 ns (shift, fast), 40 ps below
+  on signoff6's netlists and parasitics gave setup +0.682 ns and hold +0.046 ns (shift, fast), 40 ps below
   the top's own hold figure.
 - The IR drop assumes that the chip feeds all strap ends of each net at the nominal supply. Dynamic drop and
   the current density of the chip's joins were not analysed.
@@ -269,5 +272,5 @@ What was not checked
   the strip's own run, so it is an estimate for other workloads.
 - The top's LEF was checked for its pins, their edges and their access from outside (``check-views-lef``),
   not for every obstruction against the routing rule above.
-- The worst hold is +0.089 ns at the top and +0.087 ns in the strip (signoff5, fast corner, both modes), and
+- The worst hold is +0.089 ns at the top and +0.087 ns in the strip (signoff6, fast corner, both modes), and
   +0.046 ns in flat timing.

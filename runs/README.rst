@@ -24,8 +24,8 @@ strip_route4   strip  GDS, signoff3   +0.909       0       +0.074       0       
 top_route5     top    GDS, signoff3   +0.402       0       +0.007       1, 0      0 router, 0 deck  233,952
 strip_route5   strip  GDS, signoff4   +0.909       0       +0.040       0         0 router, 0 deck  281,706
 top_route6     top    GDS             +0.290 flow  0       +0.077 flow  1, 0      0 (router)        n/r
-strip_route6   strip  GDS, signoff5   +0.913       0       +0.087       0         0 router, 0 deck  283,331
-top_route7     top    GDS, signoff5   +0.682       0       +0.089       0         0 router, 0 deck  237,011
+strip_route6   strip  GDS, signoff6   +0.913       0       +0.087       0         0 router, 0 deck  283,331
+top_route7     top    GDS, signoff6   +0.682       0       +0.089       0         0 router, 0 deck  237,011
 =============  =====  ==============  ===========  ======  ===========  ========  ================  =========
 
 n/r: not recorded by that run. top_route5's overflow is that of the run before and after the grid change
@@ -52,6 +52,9 @@ Records of the runs that decided something:
 - ``signoff5.rst``: one ``make signoff`` from a clean clone of 55a83d9, which rebuilt strip_route6 and
   top_route7 byte for byte: the strip SIGNOFF PASS, the top SIGNOFF OPEN on the locked goal alone, every own
   check passing, and where the run's five hours went.
+- ``signoff6.rst``: release 1.0, one ``make signoff RELEASE=1`` from a clean clone of 912c0cd, which rebuilt
+  strip_route6 and top_route7 byte for byte: SIGNOFF PASS at both levels under the release bars, nothing
+  pending, every own check passing, the views built and checked.
 - ``first_synthesis.rst``, ``mutants1.rst`` and ``mutants2.rst``: the choice of N_MUL, and the mutant draws,
   their survivors and coverage.
 - ``ci_mutants.rst``: both levels' mutant draws and coverage in CI, and the survivors of those draws.

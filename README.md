@@ -7,45 +7,51 @@ strips and the tower, and sends one 96-bit trigger word per crossing as three 32
 120 MHz. The design has two hardened levels: the strip partition `tpg_strip` (four channels, 13 shared
 multipliers, two coefficient banks of two 512x32 SRAMs each), placed four times, and the top `tpg_top`.
 
-![Routed top level (top_route7, as rebuilt by signoff5): four strips over the band of top logic, the sample bus entering from the bottom edge under each strip and the trigger bus at the right end](runs/pictures/tpg_top_signoff4.jpg)
+![Routed top level (top_route7, rebuilt byte for byte by signoff6; picture of signoff4's build of it): four strips over the band of top logic, the sample bus entering from the bottom edge under each strip and the trigger bus at the right end](runs/pictures/tpg_top_signoff4.jpg)
 
-The design is **not signed off**. One `make signoff` from a clean clone of commit 55a83d9 (run signoff5, 5 h 21 min) gave SIGNOFF PASS for the strip and SIGNOFF OPEN for the top, whose 29 checks all passed but the goals check: the specification's locked goal `outline_aspect` names figures that the sign-off does not measure, so it stands on `signoff/pending`. Every own check passed in the same run. See Status below.
+**Release 1.0 is commit 912c0cd.** One `make signoff RELEASE=1` from a clean clone of it (run signoff6,
+`runs/signoff6.rst`, 18:46 to 00:14, 5 h 28 min) gave **SIGNOFF PASS** for the strip and for the top under
+the sign-off command's release bars, with `signoff/pending` empty, every own check passing and the hand-off
+views built and checked; `make signoff` exited 0 through its own verdict check. Later commits change
+documents, run records and the wording of the views manifest's notes, and add `make rcx-probe`.
 
 ## Targets and results
 
-Unless a row says otherwise, every figure comes from signoff5 (`runs/signoff5.rst`): one `make signoff
-RECORD=1` from a clean clone of commit 55a83d9, with `build/` empty. It rebuilt both levels from the frozen
+Every figure comes from signoff6 (`runs/signoff6.rst`) unless a row says otherwise: one `make signoff
+RELEASE=1` from a clean clone of commit 912c0cd, with `build/` empty. It rebuilt both levels from the frozen
 RTL (commit 6cc52fb, see the specification, RTL freeze) with the flow of commit 47590c8, byte for byte equal
 to strip_route6 and top_route7, and ran the sign-off of both levels at 8 jobs and then the project's own
 checks. Everything is the sign-off command's figure unless a row names one of the project's own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, slack >= 0 | strip +0.913 ns; top +0.682 ns (typ +1.336 / +2.239, fast +1.558 / +2.861 ns) | signoff5 |
-| Hold at slow, typical and fast, func and shift, 50 ps | slack >= 0 | strip func +0.272 / +0.167 / +0.087 ns, shift +0.336 / +0.181 / +0.087 ns; top func +0.382 / +0.192 / +0.089 ns, shift +0.382 / +0.192 / +0.089 ns (slow / typ / fast) | signoff5 |
-| Scan shift, 25 MHz | slack >= 0 | strip setup +13.65 ns; top setup +14.33 ns | signoff5 |
-| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +0.682 ns (func, slow); hold +0.048 ns (func, fast), +0.046 ns (shift, fast) | own check in signoff5 |
-| Throughput | 3 cycles a word | 3.0 | signoff5 bench |
-| Latency, sample port to last beat | at most 15 cycles | 14 | signoff5 bench |
-| Strip size, N_MUL in 11 to 16 | about 17,000 cells | 16,656 logic cells at N_MUL = 13 | signoff5 |
-| Top's own size | about 10,000 cells (first estimate; the specification's Top floorplan gives the reason for the larger size) | 14,017 logic cells | signoff5 |
+| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, slack >= 0 | strip +0.913 ns; top +0.682 ns (typ +1.336 / +2.239, fast +1.558 / +2.861 ns) | signoff6 |
+| Hold at slow, typical and fast, func and shift, 50 ps | slack >= 0 | strip func +0.272 / +0.167 / +0.087 ns, shift +0.336 / +0.181 / +0.087 ns; top func +0.382 / +0.192 / +0.089 ns, shift +0.382 / +0.192 / +0.089 ns (slow / typ / fast) | signoff6 |
+| Scan shift, 25 MHz | slack >= 0 | strip setup +13.65 ns; top setup +14.33 ns | signoff6 |
+| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +0.682 ns (func, slow); hold +0.048 ns (func, fast), +0.046 ns (shift, fast) | own check in signoff6 |
+| Throughput | 3 cycles a word | 3.0 | signoff6 bench |
+| Latency, sample port to last beat | at most 15 cycles | 14 | signoff6 bench |
+| Strip size, N_MUL in 11 to 16 | about 17,000 cells | 16,656 logic cells at N_MUL = 13 | signoff6 |
+| Top's own size | about 10,000 cells (first estimate; the specification's Top floorplan gives the reason for the larger size) | 14,017 logic cells | signoff6 |
 | Starting utilization of the strip | 53% | 52.97% of the fixed outline (53.4% of the inset core) | floorplan of strip_route6 |
-| Channels between strips | at most 40 um | 11.04 um | floorplan check in signoff5 |
-| Outline | 2.5:1, fixed at RTL freeze | strip 928.32 x 1,122.66 um; top 3,870.72 x 1,546.02 um (2.504, goal `die_aspect` passes; the locked goal `outline_aspect` cannot be evaluated, see Status); every GDS layer inside it | goals and views check in signoff5 |
-| Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.026%; top 0.257% (VDD), 0.244% (VSS), fed at both ends of its 39 VSS and 38 VDD TopMetal2 straps, strips at their own run's 22.87 mW; strip plus top 0.280% (VDD), 0.270% (VSS) | signoff5; own check in signoff5 |
-| Grid current density | DC limits of the technology LEF | worst top Metal1 at 28.0% of its limit, strip Metal1 13.7% | own check in signoff5 |
-| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide, over 50 um | no line over 5 um (straps 4.8 um) | own check in signoff5 |
-| DRC and LVS | clean, no waiver | strip 0 markers, LVS clean; top 0 markers (862 rules), LVS clean (127,680 instances, 18,381 nets, 289 ports) | signoff5 |
-| Power, workload window, typical | none | strip 22.87 mW (7.75 mW SRAMs); top with four strips 102.23 mW | signoff5 |
-| Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | routing check passes at both levels | signoff5 |
-| Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 546 and 546 at the top; every chain shifts | scan reports of strip_route6 and top_route7; own check in signoff5 |
-| Coverage of the RTL | 90% of lines and branches | strip 100% and 99.3%; top 100% and 99.6% | signoff5 |
-| Mutants | 26 of 30 and 14 of 20 | strip 27 and 19; top 28 and 19; CI draws strip 27 and 19, top 28 and 19 | signoff5; ci_mutants |
+| Channels between strips | at most 40 um | 11.04 um | floorplan check in signoff6 |
+| Outline | 2.5:1, fixed at RTL freeze | strip 928.32 x 1,122.66 um; top 3,870.72 x 1,546.02 um (locked goal `outline_aspect` 2.5037, inside 2.49 to 2.51); every GDS layer inside it | goals and views check in signoff6 |
+| Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.024% (VDD), 0.026% (VSS); top 0.257% (VDD), 0.244% (VSS), fed at both ends of its 39 VSS and 38 VDD TopMetal2 straps, strips at their own run's 22.87 mW; strip plus top 0.280% (VDD), 0.270% (VSS) | signoff6; own check in signoff6 |
+| Grid current density | DC limits of the technology LEF | worst top Metal1 at 28.0% of its limit, strip Metal1 13.7% | own check in signoff6 |
+| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide, over 50 um | no line over 5 um (straps 4.8 um) | own check in signoff6 |
+| DRC and LVS | clean, no waiver | strip and top 0 markers under the release deck (590 rules; the kit's extra rules, 862 in all, gave 0 markers on the same GDS in signoff5); LVS clean at both levels (top: 127,680 instances, 18,381 nets, 289 ports) | signoff6; signoff5 |
+| Power, workload window, typical | none | strip 22.87 mW (7.75 mW SRAMs); top with four strips 102.23 mW | signoff6 |
+| Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | routing check passes at both levels | signoff6 |
+| Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 546 and 546 at the top; every chain shifts | scan reports of strip_route6 and top_route7; own check in signoff6 |
+| Coverage of the RTL | 90% of lines and branches | strip 100% and 99.3%; top 100% and 99.6% | signoff6 |
+| Mutants | 26 of 30 and 14 of 20 | strip 27 and 19; top 28 and 19; CI draws strip 27 and 19, top 28 and 19 | signoff6; ci_mutants |
 
 ## Status
 
 What is closed:
 
+- Release 1.0 (commit 912c0cd, run signoff6): SIGNOFF PASS at both levels under the release bars, nothing
+  pending, every own check passing, the hand-off views built and checked (`runs/signoff6.rst`).
 - Specification, interface, design review and integration notes (`doc/`), with the review's cases each covered
   by a test or a run.
 - RTL of every unit at full size (16 SRAMs, `N_MUL` = 13), frozen at 6cc52fb, with both outlines fixed and
@@ -54,61 +60,48 @@ What is closed:
 - Constraints by mode, the technology set-up without the withdrawn 512x64 SRAM (the build fails on any
   instance of it), and the flow from synthesis to GDS at both levels, with scan, clock trees, routing, ECO and
   both levels' hand-off views. Both levels route with no overflow and no router marker.
-- The flow's extraction now reads the vias at the technology's resistance, as the sign-off does. It had read
-  them at a tenth, which hid 75 ps of the top's clock insertion delay and left the top's shift-mode hold at
-  +0.007 ns in signoff3 (`runs/route6.rst`).
-- Both cores keep a row from the lower and upper edges and a site from the sides, so that every layer of both
-  GDS lies inside its outline (`runs/route7.rst`, held by the floorplan check and `check-views-outline`).
-- `make views` writes the hand-off set of both levels into `build/views` with a manifest, and checks it.
-- CI runs both levels' bench, coverage and mutant draws side by side, the strip's flow gate with its
-  equivalence proof, and the early sign-off of both levels: `ci: 5 passed, 0 failed` in 9 to 11 minutes on
-  clean clones, last of 3bc5a31 (later commits change documents, run records and the `signoff` target).
-- One `make signoff` from a clean clone (signoff5, `runs/signoff5.rst`, commit 55a83d9, 12:39 to 18:00,
-  5 h 21 min). It rebuilt strip_route6 and top_route7 byte for byte. The strip gives **SIGNOFF PASS**
-  (29 checks passed). The top passed 29 checks, DRC, LVS, static IR drop, power and the levels check
-  among them, and its goals check left the locked goal below open, so it gave SIGNOFF OPEN. The time went to
-  the strip's RTL check (90 min on one core) and to the top's run (3 h 35 min), most of it in the sign-off's
-  own process on one core.
 - The project's own checks in the same run, on its netlists, parasitics and grid analysis: the scan shift
   through all 22 chains, the four-state reset check, flat timing in both modes at the slow and fast corners,
   the clock trees of both levels at every corner, the grid's drop and current density, TopMetal2 spacing, the
   macro-pin resets, the floorplan targets and the views' checks all pass.
+- `make views` writes the hand-off set of both levels into `build/views` with a manifest, and checks it. The
+  parasitics are one nominal extraction a level, `LEVEL.nominal.spef`, which serves all three corners.
+- CI runs both levels' bench, coverage and mutant draws side by side, the strip's flow gate with its
+  equivalence proof, and the early sign-off of both levels: `ci: 5 passed, 0 failed` in 9 to 12 minutes on clean clones, last of af3d187 (later commits change documents and run records).
 
-What is open (see `signoff/pending` and `runs/`):
+What is open (weaknesses of release 1.0; see `runs/`):
 
-- The design is **not signed off**, and release 1.0 has not been made. The specification's locked goal
-  `outline_aspect` divides `width_um` by `height_um`, figures that the sign-off does not measure (it measures
-  `die_width_um` and `die_height_um`). It stands on `signoff/pending`, and the goal `die_aspect` in
-  `signoff/tpg_top.toml` bounds the same ratio on the measured figures (2.5037 in signoff5, inside 2.49 to
-  2.51). Until the locked limit names measured figures, the top's verdict can at best be SIGNOFF OPEN, and
-  the release bars (`--release`) cannot pass.
-- `make signoff` had printed that every level passed although the top was OPEN, since the command exits 0
-  on OPEN. It now reads each level's verdict and fails unless both give PASS; that change has not yet been
-  through a whole run.
 - The worst hold in flat timing, +0.046 ns (shift, fast), lies 40 ps below either level's own figure, on a
   strip's crossing from the configuration transfer's `acknowledge` register to its synchronizer, which shift
   mode times in one clock.
-- The SPEF handed over is one nominal extraction written under each corner's name, since the kit's extraction
-  rules hold no other corner (see the manifest's notes).
+- The SPEF handed over is one nominal extraction. The extraction rules that the layout and the sign-off use
+  hold one corner, and the sign-off times all three corners on that one extraction. The kit's min, nom and
+  max rules for another extractor's tables give 2.2 to 2.8 times the wire capacitance on the strip
+  (`make rcx-probe`) and are used by neither; corner RC is left to the chip's own extraction.
 - The RTL check is not a full proof: 7 of the strip's 5,974 and 208 of the top's 3,562 compare points rest on
-  20,000 random cycles (sign-off notes of signoff5).
+  20,000 random cycles (sign-off notes of signoff6).
 - Survivors of the mutant draws that no port-level test can see are explained in `runs/mutants1.rst`,
   `runs/mutants2.rst` and `runs/ci_mutants.rst`.
+- Under the release bars the sign-off's DRC runs its 590-rule deck and leaves out the kit's extra rules, since
+  the design has over 10,000 cells; all 862 rules gave 0 markers on the same GDS files in signoff5.
+- The sign-off of the top takes about 3 h 35 min, most of it in the command's own process on one core, so a
+  whole `make signoff` takes over five hours.
 
-## Building and testing
+## Building and handing off
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | CI: installs what it needs and runs `make ci` |
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top and of the strip, the two levels side by side on 8 and 7 cores, then the strip's flow gate (through scan stitching, gate checks, equivalence of the stitched netlist with the RTL, floorplan and scan check), and the early sign-off of both placed levels; ends with `ci: N passed, N failed` |
 | `make all` | synthesis and layout of both levels through placement |
-| `make views` | the hand-off set of both levels in `build/views` (GDS, LEF, Liberty and SPEF at slow, typ and fast, netlists with and without supplies, SDC of each mode) with `MANIFEST.tsv`, then their checks (`make check-views`) |
+| `make views` | the hand-off set of both levels in `build/views` (GDS, LEF, Liberty at slow, typ and fast, one nominal SPEF, netlists with and without supplies, SDC of each mode) with `MANIFEST.tsv`, then their checks (`make check-views`) |
 | `make signoff` | every level from a clean checkout to GDS and its hand-off views, then the sign-off of the strip and of the top (in that order, since the top reads the strip's run) and the project's own checks, and fails unless both levels give SIGNOFF PASS and every own check passes; `RELEASE=1` adds the command's release bars and `RECORD=1` writes the runs' figures into `runs/signoff.csv` |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) before the first build.
 The flow needs the installed sign-off command `signoff` (version 1.6d), OpenROAD, Verilator and the IHP SG13G2
 kit in `$PDK_ROOT`, and the four tools that `tools/README.rst` lists with their versions, the steps that
-each one runs and the tool that writes each hand-off view.
+each one runs and the tool that writes each hand-off view. The chip team's notes on placing, powering,
+clocking, constraining and testing the block are in `doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -122,7 +115,7 @@ each one runs and the tool that writes each hand-off view.
 | `flow/` | technology set-up and one Tcl script per layout stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks, the pin-table generator and the clock-arrival report (`make clock-arrival`) |
-| `signoff/` | sign-off configurations, the specification's locked limits, and `pending` |
+| `signoff/` | sign-off configurations, the specification's locked limits, and `pending` (empty at release 1.0) |
 | `designs/` | the design descriptions that the sign-off reads |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | inputs written for the project's own checks |
