@@ -140,9 +140,10 @@ TopMetal2 spacing, macro-pin resets, floorplan  pass (floorplan 55 and 93 items)
 views (LEF, Liberty, withdrawn SRAM, outline)   pass, every layer of both GDS inside its outline
 ==============================================  ==============================================================
 
-The hand-off folder's manifest (``build/views/MANIFEST.tsv``, commit 912c0cd) lists, for each of
-``tpg_strip`` and ``tpg_top``: ``.gds``, ``.lef``, ``.v``, ``.pg.v``, ``.nominal.spef``, ``.slow.lib``,
-``.typ.lib``, ``.fast.lib``, ``.func.sdc`` and ``.shift.sdc``, twenty files in all.
+The hand-off folder's manifest (``build/views/MANIFEST.tsv``, commit 912c0cd; a copy is
+``runs/signoff6_manifest.tsv``) lists, for each of ``tpg_strip`` and ``tpg_top``: ``.gds``, ``.lef``,
+``.v``, ``.pg.v``, ``.nominal.spef``, ``.slow.lib``, ``.typ.lib``, ``.fast.lib``, ``.func.sdc`` and
+``.shift.sdc``, twenty files in all.
 
 What this run did not close
 ---------------------------
