@@ -139,14 +139,23 @@ After a core reset every channel's phase register holds 64, so the first two fit
 Spike filter and sums (top)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each crystal, with E and ``above`` from the strips and the 8-bit ring register ``SPIKE_FRACTION`` (f)::
+For each crystal, with E and ``above`` from the strips, f from bits 7 to 0 of the ring register
+``SPIKE_FRACTION`` and ``MONITOR`` from its bit 8::
 
     N        = sum of E over the crystal's in-tower neighbours       15 bits unsigned
     spike    = above and (256 * N < f * E)
-    filtered = (above and not spike) ? E : 0
+    zeroed   = spike and not MONITOR
+    filtered = (above and not zeroed) ? E : 0
 
 The neighbour sum uses the unthresholded energies, so small neighbours below their threshold still protect a
 real shower. With f = 0 no crystal is ever a spike, and f = 0 is the reset value.
+
+``MONITOR`` came with release 1.1 (ECO 1). In release 1.0 a spike is always zeroed, which is ``MONITOR`` = 0
+here, and that remains the reset value. With ``MONITOR`` = 1 the spike flags are computed and sent as before,
+but a flagged crystal is not zeroed, so ``filtered`` is E whenever ``above`` is set. The monitor takes effect
+where the compare result meets the zeroing and changes neither the neighbour sums nor the compare. For
+example, with f = 128, a crystal of E = 200 whose neighbours sum to 50 is a spike (12,800 < 25,600): its flag is
+set in both modes, and its filtered energy is 0 with ``MONITOR`` = 0 and 200 with ``MONITOR`` = 1.
 
 ::
 
@@ -306,8 +315,10 @@ one transfer at a time per node, through ``tpg_sync`` synchronizers in both dire
 register has no reset and loads only while request and acknowledge are both low. The core side copies it on
 the edge at which the synchronized request rises. A ring reset therefore cuts a transfer either before the core
 has copied it or after, and a transfer completes whole or not at all. The core side applies a value only at a
-crossing boundary (see the interface document, section Configuration timing). A core reset alone clears the
-core copies. A flag carried back through a synchronizer then makes every ring node send all its registers again.
+crossing boundary (see the interface document, section Configuration timing). The top node's transfer word is
+10 bits: f in bits 7 to 0, the reload mark in bit 8 and ``MONITOR`` in bit 9, so one transfer carries f and
+``MONITOR`` together. ECO 1 put ``MONITOR`` above the mark so that the release's registers keep their bit
+positions and names. A core reset alone clears the core copies. A flag carried back through a synchronizer then makes every ring node send all its registers again.
 
 Clock gates use ``tpg_clock_gate`` with its test enable on ``scan_en``. They serve the window, the weight data
 registers, the phase registers and the configuration copies.
@@ -518,3 +529,24 @@ tpg_top    3,870.72 x 1,546.02 um  four strips on a 9.12 um grid with 11.04 um c
 
 Both floorplan scripts hold these figures. The strip's stops when a netlist's starting utilization in the
 fixed outline leaves 52 to 54%, and the top's when the strips no longer give the fixed outline.
+
+Releases
+--------
+
+==========  ==========================================================================================
+Release     Content
+==========  ==========================================================================================
+1.0         the frozen RTL of commit 6cc52fb, laid out as strip_route6 and top_route7
+1.1         release 1.0 with ECO 1: ``MONITOR`` (``SPIKE_FRACTION`` bit 8) in the top; the strip unchanged
+==========  ==========================================================================================
+
+ECO 1 leaves ``rtl/``, ``model/``, ``tb/``, the constraints and the flow as they are, so that the release 1.0
+databases still rebuild from them. Its RTL, model and testbench changes are patches in ``eco/eco1/``, which the
+build applies to a copy of the sources. The copy is synthesised with the release's script, and the ECO stage
+then edits the routed top of release 1.0: it adds the new flops and their small cones from that netlist and
+inserts the monitor gates where the compare result meets the zeroing, with every existing cell locked in place.
+The ECO'd top is signed off as its own level, ``tpg_top_eco1``, against the patched copy.
+
+In the RTL the change widens the top node's data, its shadow register, its transfer word and its core copy by
+one bit each, and changes each crystal's zeroing from ``spike`` to ``spike and not MONITOR``. The strips, the
+ring frame and every other register are unchanged.
