@@ -7,6 +7,22 @@ RTL_FILES := rtl/tpg_pkg.sv $(filter-out rtl/tpg_pkg.sv,$(sort $(wildcard rtl/*.
 
 STRIP := build/tpg_strip
 TOP := build/tpg_top
+ECO1 := build/eco1
+
+# The hand-off set: release 1.1 (the strip and the top after ECO 1) unless RELEASE_SET=1.0 names release
+# 1.0's strip and top, which still rebuild and sign off as released
+RELEASE_SET ?= 1.1
+ifeq ($(RELEASE_SET),1.0)
+TOP_SIGNOFF := tpg_top
+TOP_FINAL := $(TOP)
+RELEASE_DESCRIPTION := 1.0: tpg_strip and tpg_top as frozen
+else ifeq ($(RELEASE_SET),1.1)
+TOP_SIGNOFF := tpg_top_eco1
+TOP_FINAL := $(ECO1)
+RELEASE_DESCRIPTION := 1.1: tpg_strip of release 1.0 and tpg_top after ECO 1 (MONITOR)
+else
+$(error RELEASE_SET is 1.0 or 1.1, not $(RELEASE_SET))
+endif
 # The hand-off folder: every view that chip integration takes, the strip's abstract and timing views among them
 VIEWS := build/views
 
@@ -194,9 +210,11 @@ clean-top:
 include ci.mk
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco1/eco1.mk
 
-# Sign-off: every level rebuilt to GDS and its hand-off views written, the sign-off of the strip and then of
-# the top, each a whole run, then the project's own checks, the views' among them. OWN_CHECKS names the make targets of those checks; every one runs, and
+# Sign-off: every level rebuilt to GDS, ECO 1 on the top for release 1.1, and the hand-off views written, the
+# sign-off of the strip and then of the release's top, each a whole run, then the project's own checks on the
+# release's layouts, the views' among them. OWN_CHECKS names the make targets of those checks; every one runs, and
 # the target fails unless both levels give SIGNOFF PASS and every own check passed. An OPEN verdict exits 0
 # from the command, so the verdict is read from each level's report.
 OWN_CHECKS ?=
@@ -210,22 +228,23 @@ layouts:
 	$(MAKE) gds-strip
 	$(MAKE) abstract-strip
 	$(MAKE) gds-top
+	$(if $(filter 1.1,$(RELEASE_SET)),$(MAKE) eco1-gds)
 
 # The sign-off runs stand on a line of their own, without $(MAKE), so that make -n prints them and runs
 # nothing.
 signoff: layouts view-files
 	@mkdir -p build/signoff; rm -f build/signoff/failed.txt; \
 	signoff run signoff/tpg_strip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tpg_strip; \
-	signoff run signoff/tpg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tpg_top
+	signoff run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF)
 	@$(call signoff_verdicts,build/signoff,build/signoff/failed.txt)
 	@for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || echo $$check >> build/signoff/failed.txt; \
 	done
 	@if [ -s build/signoff/failed.txt ]; then echo "signoff: not signed off: $$(tr '\n' ' ' < build/signoff/failed.txt)"; exit 1; fi; \
-	echo "signoff: both levels SIGNOFF PASS, every own check passed"
+	echo "signoff: release $(RELEASE_SET), tpg_strip and $(TOP_SIGNOFF) SIGNOFF PASS, every own check passed"
 
 # $(call signoff_verdicts,FOLDER,LIST): appends each level whose report is missing or not PASS to LIST
-signoff_verdicts = for level in tpg_strip tpg_top; do \
+signoff_verdicts = for level in tpg_strip $(TOP_SIGNOFF); do \
 	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1)/$$level/report.json 2>/dev/null || echo "no report"); \
 	    [ "$$verdict" = PASS ] || echo "$$level ($$verdict)" >> $(2); \
 	done
@@ -236,6 +255,6 @@ RUN ?= latest
 pictures:
 	env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl DEF=$(STRIP)/final.def IMAGE=runs/pictures/tpg_strip_$(RUN).jpg \
 	    openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(STRIP)/logs/picture.log 2>&1
-	env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl DEF=$(TOP)/final.def IMAGE=runs/pictures/tpg_top_$(RUN).jpg \
-	    EXTRA_LEF=$(VIEWS)/tpg_strip.lef openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
-	ls -l runs/pictures/tpg_strip_$(RUN).jpg runs/pictures/tpg_top_$(RUN).jpg
+	env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl DEF=$(TOP_FINAL)/final.def IMAGE=runs/pictures/$(TOP_SIGNOFF)_$(RUN).jpg \
+	    EXTRA_LEF=$(VIEWS)/tpg_strip.lef openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(TOP_FINAL)/logs/picture.log 2>&1
+	ls -l runs/pictures/tpg_strip_$(RUN).jpg runs/pictures/$(TOP_SIGNOFF)_$(RUN).jpg

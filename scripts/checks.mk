@@ -5,7 +5,7 @@ include tools/checks_tools.mk
 CHECK_STAGE ?= final
 CHECKS := build/checks/$(CHECK_STAGE)
 CHECK_STRIP := build/tpg_strip
-CHECK_TOP := build/tpg_top
+CHECK_TOP := $(TOP_FINAL)
 STRIP_VIEWS := build/views
 CHECK_TECH := $(abspath build/tech)
 # the trees exist from the clock tree stage on
@@ -30,10 +30,12 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 # with one RC for both corners once routed, estimated from placement before, and whose grid analysis
 # takes the timer's default activity
 CHECK_VIEWS ?= $(if $(filter final,$(CHECK_STAGE)),signoff,own)
+# the sign-off's folder of a level: the release's top signs off as $(TOP_SIGNOFF)
+signoff_dir = build/signoff/$(if $(filter tpg_top,$(1)),$(TOP_SIGNOFF),$(1))
 ifeq ($(CHECK_VIEWS),signoff)
-timing_netlist = build/signoff/$(1)/layout/final.v
-timing_spef = build/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
-power_grid_dir = build/signoff/$(1)/ir
+timing_netlist = $(call signoff_dir,$(1))/layout/final.v
+timing_spef = $(call signoff_dir,$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+power_grid_dir = $(call signoff_dir,$(1))/ir
 else
 timing_netlist = $(CHECKS)/$(1)/netlist.v
 timing_spef = $(CHECKS)/$(1)/parasitics.spef
@@ -159,8 +161,8 @@ check-power-grid:
 # TopMetal2 wide-line spacing on the layouts: the GDS once it exists, the DEF before
 check-tm2-spacing:
 	mkdir -p $(CHECKS)
-	status=0; for level in tpg_strip tpg_top; do \
-	    layout=build/$$level/$(CHECK_STAGE).$(if $(filter final,$(CHECK_STAGE)),gds,def); \
+	status=0; for layout in $(foreach dir,$(CHECK_STRIP) $(CHECK_TOP),$(dir)/$(CHECK_STAGE).$(if $(filter final,$(CHECK_STAGE)),gds,def)); do \
+	    level=$$(basename $$(dirname $$layout)); \
 	    python3 scripts/check_tm2_spacing.py $$layout --map $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
 	        $(foreach lef,$(TECH_TECH_LEF) $(TECH_CELL_LEF) $(TECH_MACRO_LEF) $(STRIP_VIEWS)/tpg_strip.lef,--lef $(lef)) \
 	        --report $(CHECKS)/tm2_spacing_$$level.lyrdb 2> $(CHECKS)/tm2_spacing_$$level.log || status=1; \

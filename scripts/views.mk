@@ -21,42 +21,49 @@ views: view-files
 	$(MAKE) --no-print-directory check-views
 
 $(VIEWS)/MANIFEST.tsv: $(VIEW_FILES) scripts/views_manifest.py FORCE
-	python3 scripts/views_manifest.py --out $@ $(VIEW_FILES)
+	python3 scripts/views_manifest.py --out $@ --release "$(RELEASE_DESCRIPTION)" $(VIEW_FILES)
+
+# The release whose top the views hold; it changes only when RELEASE_SET does, and the top's views follow it.
+build/release_set: FORCE
+	@mkdir -p build; echo $(RELEASE_SET) | cmp -s - $@ || echo $(RELEASE_SET) > $@
 
 # Layouts
 $(VIEWS)/tpg_strip.gds: $(STRIP)/final.gds
 	cp $< $@
-$(VIEWS)/tpg_top.gds: $(TOP)/final.gds
+$(VIEWS)/tpg_top.gds: $(TOP_FINAL)/final.gds build/release_set
 	cp $< $@
 
 # The strip's abstract stage writes its LEF and the typ and fast views with the slow one.
 $(VIEWS)/tpg_strip.lef $(VIEWS)/tpg_strip.typ.lib $(VIEWS)/tpg_strip.fast.lib: $(VIEWS)/tpg_strip.slow.lib ;
 
-# The top's abstract and timing views, one session per corner
-TOP_VIEW_INPUTS := $(TOP)/final.odb flow/tpg_top/abstract.tcl flow/lib.tcl $(TOP_SDC) \
+# The top's abstract and timing views, one session per corner, from the release's top: the ECO'd one in
+# release 1.1
+top_view_env = $(top_env) RESULTS_DIR=$(TOP_FINAL)
+TOP_VIEW_INPUTS := $(TOP_FINAL)/final.odb build/release_set flow/tpg_top/abstract.tcl flow/lib.tcl $(TOP_SDC) \
                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tpg_strip.$(corner).lib)
 $(VIEWS)/tpg_top.lef $(VIEWS)/tpg_top.slow.lib $(VIEWS)/tpg_top.typ.lib $(VIEWS)/tpg_top.fast.lib &: $(TOP_VIEW_INPUTS)
-	$(call layout_stage,$(top_env) CORNER=fast VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP)/logs/12_abstract_fast.log)
-	$(call layout_stage,$(top_env) CORNER=typ VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP)/logs/12_abstract_typ.log)
-	$(call layout_stage,$(top_env) CORNER=slow VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP)/logs/12_abstract_slow.log)
+	$(call layout_stage,$(top_view_env) CORNER=fast VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP_FINAL)/logs/12_abstract_fast.log)
+	$(call layout_stage,$(top_view_env) CORNER=typ VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP_FINAL)/logs/12_abstract_typ.log)
+	$(call layout_stage,$(top_view_env) CORNER=slow VIEWS_DIR=$(VIEWS),flow/tpg_top/abstract.tcl,$(TOP_FINAL)/logs/12_abstract_slow.log)
 
 # Netlists and parasitics. The extraction rules that the layout and the sign-off use hold one nominal corner:
-# each level is extracted once, into LEVEL.nominal.spef, which serves all three corners (see the manifest's notes).
+# each level is extracted once, into LEVEL.nominal.spef, which the sign-off's corners scale (see the
+# manifest's notes).
 $(VIEWS)/tpg_strip.v $(VIEWS)/tpg_strip.pg.v $(VIEWS)/tpg_strip.nominal.spef &: \
         $(STRIP)/final.odb flow/handoff.tcl flow/lib.tcl flow/wire_rc.tcl
 	$(call layout_stage,$(strip_env) VIEWS_DIR=$(VIEWS),flow/handoff.tcl,$(STRIP)/logs/13_handoff.log)
 $(VIEWS)/tpg_top.v $(VIEWS)/tpg_top.pg.v $(VIEWS)/tpg_top.nominal.spef &: \
-        $(TOP)/final.odb $(VIEWS)/tpg_strip.slow.lib flow/handoff.tcl flow/lib.tcl flow/wire_rc.tcl
-	$(call layout_stage,$(top_env) VIEWS_DIR=$(VIEWS),flow/handoff.tcl,$(TOP)/logs/13_handoff.log)
+        $(TOP_FINAL)/final.odb build/release_set $(VIEWS)/tpg_strip.slow.lib flow/handoff.tcl flow/lib.tcl flow/wire_rc.tcl
+	$(call layout_stage,$(top_view_env) VIEWS_DIR=$(VIEWS),flow/handoff.tcl,$(TOP_FINAL)/logs/13_handoff.log)
 
 # Plain SDC of each mode, with the three corners loaded and the parasitics read
 view_sdc = $(call layout_stage,$(2) CORNERS="$(VIEW_CORNERS)" SPEF=$(VIEWS)/$(1).nominal.spef SDC_FILE=constraints/$(1).$(3).sdc \
            SDC_OUT=$(VIEWS)/$(1).$(3).sdc,flow/handoff_sdc.tcl,$(4)/logs/13_sdc_$(3).log)
 $(VIEWS)/tpg_strip.%.sdc: $(STRIP)/final.odb $(VIEWS)/tpg_strip.nominal.spef constraints/tpg_strip.sdc constraints/tpg_strip.%.sdc flow/handoff_sdc.tcl
 	$(call view_sdc,tpg_strip,$(strip_env),$*,$(STRIP))
-$(VIEWS)/tpg_top.%.sdc: $(TOP)/final.odb $(VIEWS)/tpg_top.nominal.spef constraints/tpg_top.sdc constraints/tpg_top.%.sdc flow/handoff_sdc.tcl \
+$(VIEWS)/tpg_top.%.sdc: $(TOP_FINAL)/final.odb build/release_set $(VIEWS)/tpg_top.nominal.spef constraints/tpg_top.sdc constraints/tpg_top.%.sdc flow/handoff_sdc.tcl \
                         $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tpg_strip.$(corner).lib)
-	$(call view_sdc,tpg_top,$(top_env),$*,$(TOP))
+	$(call view_sdc,tpg_top,$(top_view_env),$*,$(TOP_FINAL))
 
 # Checks of the views: every check runs, and the target fails if one failed
 check-views:

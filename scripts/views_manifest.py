@@ -14,14 +14,14 @@ MODES = {"func": "functional mode", "shift": "scan shift mode"}
 
 NOTES = """\
 # Notes
-# LEVEL.nominal.spef is the level's one extraction, with the kit's pattern-based extraction rules
-#   (libs.tech/librelane/openrcx/IHP_rcx_patterns.rules, one nominal corner), the rules that the layout
-#   and the sign-off extract with. It serves the slow, typical and fast timing views alike: the sign-off
-#   times all three corners on this one extraction. The same folder of the kit holds min, nom and max rules
-#   made for another extractor's tables; neither the layout nor the sign-off uses them, and on the strip
-#   they give 2.2 to 2.8 times the pattern rules' wire capacitance (make rcx-probe), so no corner file is
-#   made from them.
-#   Corner RC, where it matters, must come from the chip's own extraction.
+# LEVEL.nominal.spef is the router's one extraction of the level at nominal RC, with the kit's pattern
+#   rules (libs.tech/librelane/openrcx/IHP_rcx_patterns.rules, one nominal corner), the only rules that the
+#   layout and the sign-off use. The sign-off extracts each level once with the same rules and times each
+#   corner on a file made from that extraction, with the wire capacitance scaled by 1.12 at slow and 0.88 at
+#   fast and the resistance as it is; a chip team that times on this file follows it by the same scaling.
+#   The kit's min, nom and max rules for another extractor's tables give 2.2 to 2.8 times the pattern rules'
+#   wire capacitance on the strip (make rcx-probe); neither the layout nor the sign-off uses them.
+#   Calibrated corner RC, where it matters, must come from the chip's own extraction.
 # The netlist LEVEL.v leaves out the cells with no output (fill, decap and antenna diodes). LEVEL.pg.v
 #   holds every cell of the layout with its supply pins.
 # The SDC files are written by the timer from the final database with the mode's constraints read: clocks
@@ -37,7 +37,7 @@ def describe(name):
         (r"^(\w+)\.(slow|typ|fast)\.lib$", lambda m: f"Liberty timing view, {CORNERS[m[2]]}"),
         (r"^(\w+)\.pg\.v$", lambda m: "final netlist with supplies, every cell"),
         (r"^(\w+)\.v$", lambda m: "final netlist without supplies, no fill, decap or antenna cells"),
-        (r"^(\w+)\.nominal\.spef$", lambda m: "parasitics, the one nominal extraction; serves the slow, typical and fast corners"),
+        (r"^(\w+)\.nominal\.spef$", lambda m: "parasitics, the one nominal extraction; capacitance x 1.12 at slow and x 0.88 at fast as in the sign-off"),
         (r"^(\w+)\.(func|shift)\.sdc$", lambda m: f"constraints of the {MODES[m[2]]}, plain SDC"),
     ]
     for pattern, text in patterns:
@@ -56,6 +56,7 @@ def commit():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", required=True, help="the release whose views these are, with what it holds")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
     out = Path(args.out)
@@ -82,7 +83,8 @@ def main():
             for block in iter(lambda: handle.read(1 << 20), b""):
                 digest.update(block)
         rows.append("\t".join([path.name, str(path.stat().st_size), digest.hexdigest(), source, describe(path.name)]))
-    out.write_text("# Waiheke-TPG hand-off views, written by scripts/views_manifest.py (make views)\n" + NOTES
+    out.write_text("# Waiheke-TPG hand-off views, written by scripts/views_manifest.py (make views)\n"
+                   + f"# Release {args.release}\n" + NOTES
                    + "file\tbytes\tsha256\tcommit\tview\n" + "\n".join(rows) + "\n")
     print(f"views_manifest: {len(rows)} files from {source} in {out}")
     return 0
