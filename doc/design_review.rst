@@ -104,3 +104,99 @@ of the top-level testbench (see the testbench section of the README).
        section Where requests meet).
      - ``test=workload``: a pulse in each of the three cycles relative to the strobe, and two pulses that mark
        one sample; ``test=config`` and ``test=core_reset`` (a pulse in cycles 0, 1 and 2 after a reset).
+
+ECO 1
+-----
+
+ECO 1 (monitor mode of the spike filter, *ECO 1: spike filter monitor mode*) had two reviews. The first, of the
+change's plan with the released design, gave E1 to E5. The second was by a reviewer with no part in the change,
+who had the requirements, the specification, the interface and the ECO's implementation plan only, and gave
+ER1 to ER6. Tests named ``test=...`` are runs of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The release's bench writes 0xFFFF_FFFF_FFFF_FF5A to ``SPIKE_FRACTION`` to show that bits above 7 are
+       dropped. With bit 8 kept, that write turns the monitor on and reads back 0x15A, and the traffic after it
+       runs unfiltered while a release 1.0 model filters.
+     - serious
+     - The testbench patch changes that case to show bits 63 to 9 dropped, and the model patch keeps bit 8. The
+       interface says that bit 8 is now kept.
+     - The patched bench's register width case and ``test=monitor``, compared with the patched model word by word.
+   * - E2
+     - Copying the changed registers' cones from the new synthesis brings in all 16 spike compares, about 7,000
+       cells, beside the old ones, which still feed ``spike``.
+     - serious
+     - The monitor gate goes where the compare result meets the zeroing, one or two gates per crystal, found by
+       signature on the start netlist (ECO plan, section Method). ``equiv`` must decide every point.
+     - ``equiv`` of the ECO'd netlist against the copy's synthesis, and the ``[frozen]`` goals on the size of the
+       change.
+   * - E3
+     - The new transfer bit crosses from a gated ring clock to a gated core clock, which shift mode times for hold
+       in one clock; at the fast corner it would miss by about 0.1 ns.
+     - serious
+     - The ECO stage repairs hold in both modes at both corners with the flow's margin; repair cells count in the
+       size goals.
+     - Hold at slow, typical and fast in both modes in the ECO'd top's sign-off, and flat timing.
+   * - E4
+     - Signing off the strip, the unchanged top and the ECO'd top takes about 9.6 hours, beyond a session, and two
+       top runs cannot overlap in memory.
+     - minor
+     - ``make signoff`` signs off the strip and the ECO'd top; the unchanged top stands on release 1.0's run
+       (``RELEASE_SET=1.0`` still signs it off), and the ECO stage shows by hash that it is rebuilt unchanged.
+     - The release 1.1 run's wall time in its record.
+   * - E5
+     - The synthesis script, layout hooks and the tools' make include build the ECO's start too and were not
+       locked, so the start could drift.
+     - minor
+     - They are locked, and the ECO stage stops unless the rebuilt top's DEF and GDS hash to release 1.0's.
+     - The hash check, seen to fail once on a changed start (``make eco1-start-fault``).
+   * - ER1
+     - The hash of the rebuilt GDS would fail on every clean rebuild if the GDS writer stamped the date of
+       writing.
+     - none shown
+     - Not a fault here: the flow's GDS writer stamps no date, and the GDS rebuilt on 2026-12-27 hashed equal to
+       signoff6's of 2026-12-26 (as signoff5 and signoff6 did).
+     - The hash check in every ``make signoff``.
+   * - ER2
+     - Random signatures miss a change that shows only in a rare case: the read-back of bit 8 needs a read at
+       address 0x001 with the bit counter at data bit 8, about one vector in 2^23, so ``ring_out`` could be taken
+       as unchanged, and a new net whose signature is constant could be replaced by a tie.
+     - serious
+     - No net with a constant signature is matched; three quarters of the signature bits are drawn with a
+       bias of 1/16, 1/2 or 15/16 per input, which meets such decodes; the script fails unless the patched
+       netlist equals the new one on two more seeds; and ``equiv`` proves every register.
+     - ``equiv`` (every register, output and macro input decided), and gate simulation of ``test=monitor``
+       (read-back of 0x15A) on the ECO'd netlist.
+   * - ER3
+     - The plan counted three changed start registers and one clock gate enable where it named two registers
+       and one enable.
+     - minor
+     - Corrected: two registers and one enable in ``u_config``, and 192 ``filtered`` flops, 195 inputs.
+     - The patch listing in the run record.
+   * - ER4
+     - The plan gave about 600 cells per crystal for the cones; the cone ends at the registered neighbour sums,
+       so it is about 440 (7,000 in all).
+     - minor
+     - Corrected in the plan.
+     - Documentation.
+   * - ER5
+     - The plan named the shadow's and the core copy's gated clocks for the new hold crossing, where the new
+       path is ``holding[9]`` into ``core_data[9]``; a check set up by those clocks would find no path.
+     - minor
+     - The plan names the path. The stage repairs hold on all paths in both modes, not on named clocks, and the
+       crossing entry of ``u_transfer.holding`` covers bit 9.
+     - Hold in shift mode at every corner in the sign-off, the ``crossings`` check, and flat timing.
+   * - ER6
+     - ``make signoff`` leaves release 1.0's top out, where the requirements ask for every level to pass.
+     - minor
+     - As E4 decides: release 1.1 is the strip and the ECO'd top, and ``tpg_top`` is the ECO's start, signed off
+       by signoff6 and by ``make signoff RELEASE_SET=1.0``. The README and the specification say so.
+     - The release 1.1 run, and signoff6 for release 1.0.

@@ -231,27 +231,61 @@ Views handed over
 - LEF abstracts of the strip and of the top
 - Liberty timing views of both levels at the slow, typical and fast corners
 - gate-level netlists of both levels, with and without supply pins
-- one SPEF of each level, ``LEVEL.nominal.spef``: the level's one extraction with the kit's pattern-based
-  extraction rules, which hold a single nominal corner. It serves the slow, typical and fast timing views
-  alike, as it does in the sign-off, which times all three corners on the same extraction. The same folder of
-  the kit (``libs.tech/librelane/openrcx``) also holds min, nom and max rules made for another extractor's
-  tables; neither the layout nor the sign-off uses them, and on the strip they give 287, 326 and 364 pF of wire
-  capacitance against 129 pF from the pattern rules (``make rcx-probe`` on strip_route6; not a sign-off
-  figure), so no corner file is made from them. Corner RC, where it matters, must come from the chip's own
-  extraction.
+- one SPEF of each level, ``LEVEL.nominal.spef``: the router's one extraction of the level with the kit's
+  pattern-based extraction rules (``libs.tech/librelane/openrcx``), at nominal RC (see Wire RC at the
+  corners below)
 - the SDC of each mode, functional and scan shift
 - a manifest of the files
 
-===========  =================  ==============  =============================================
-Corner       Cells              SRAM            Used for
-===========  =================  ==============  =============================================
-slow         1.08 V, 125 C      1.08 V, 125 C   setup and hold
-typical      1.20 V, 25 C       1.20 V, 25 C    power and clock slew
-fast         1.32 V, -40 C      1.32 V, -55 C   setup and hold
-===========  =================  ==============  =============================================
+===========  =================  ==============  ========================  ========================
+Corner       Cells              SRAM            Wires in signoff6         Used for
+===========  =================  ==============  ========================  ========================
+slow         1.08 V, 125 C      1.08 V, 125 C   capacitance x 1.12        setup and hold
+typical      1.20 V, 25 C       1.20 V, 25 C    nominal                   power and clock slew
+fast         1.32 V, -40 C      1.32 V, -55 C   capacitance x 0.88        setup and hold
+===========  =================  ==============  ========================  ========================
 
 The kit's fast SRAM view is characterised at -55 C, while the cells' fast view is at -40 C. We use them
 together as the fast corner.
+
+Wire RC at the corners
+~~~~~~~~~~~~~~~~~~~~~~
+
+The extraction rules that the layout and the sign-off use hold one nominal corner. In signoff6 the sign-off
+extracted each level once with them, in one session, and wrote a SPEF file for each corner from that
+extraction. The three files differ in their capacitance unit alone (``*C_UNIT 1.12 PF`` at slow, ``1 PF``
+at typical, ``0.88 PF`` at fast), and each corner was timed on its own file in both modes. Setup and hold
+at the slow corner thus saw 12% more wire capacitance than nominal, and at the fast corner 12% less.
+Resistance was not scaled, and the vias took the technology LEF's resistance at every corner.
+
+A chip team that times the block on the hand-off SPEF follows the sign-off by giving it the same
+capacitance unit at each corner. Note that the hand-off file is the router's extraction, which in signoff6
+read 3.4% more wire capacitance than the sign-off's typical file on the strip (129.4 against 125.1 pF) and
+2.9% more on the top (267.3 against 259.7 pF). The strips' Liberty views were written on the router's nominal
+extraction at all three corners, so the top's sign-off scaled the top's own wires but not those inside the
+strips.
+
+The same folder of the kit also holds min, nom and max rules, which the kit's own flow configuration
+describes as made with open-source tools, while the pattern rules came from a proprietary reference
+extractor. Neither the layout nor the sign-off uses them. The table gives the strip's total wire
+capacitance under each, ground and coupling with no pin capacitance, and the same divided by the strip's
+routed signal wire, 873,441 um on Metal2 to Metal5 (signoff6's routing figures).
+
+=============================  ================  ===========  ====================================
+Extraction                     Wire capacitance  Per micron   Source
+=============================  ================  ===========  ====================================
+signoff6, slow                 140.1 pF          0.160 fF     sign-off report
+signoff6, typical              125.1 pF          0.143 fF     sign-off report
+signoff6, fast                 110.1 pF          0.126 fF     sign-off report
+pattern rules, router          129.4 pF          0.148 fF     ``make rcx-probe`` on strip_route6
+kit's min rules, router        287.2 pF          0.329 fF     ``make rcx-probe`` on strip_route6
+kit's nom rules, router        326.0 pF          0.373 fF     ``make rcx-probe`` on strip_route6
+kit's max rules, router        363.7 pF          0.416 fF     ``make rcx-probe`` on strip_route6
+=============================  ================  ===========  ====================================
+
+The min, nom and max rules give 2.2 to 2.8 times the pattern rules' capacitance, so no corner file is made
+from them. Corner RC from a calibrated extraction of this metal stack, where it matters, must come from the
+chip's own extraction.
 
 What was not checked
 --------------------
@@ -259,7 +293,9 @@ What was not checked
 - The release run's DRC ran the sign-off command's 590-rule deck: under the release bars it leaves out the
   kit's extra rules for a design of over 10,000 cells. The full 862 rules ran in signoff5 on the same GDS
   files (SHA-256 equal), with 0 markers at both levels.
-- The SPEF handed over is one nominal extraction (see Views handed over); corner RC was not extracted.
+- No level was extracted at an RC corner. The sign-off's slow and fast corners scale the capacitance of its
+  one nominal extraction by 1.12 and 0.88 and keep its resistance, and the SPEF handed over is nominal (see
+  Wire RC at the corners).
 - The insertion delays in the table above are the flow's extraction, without coupling capacitance and with
   one set of parasitics for every corner. The sign-off's own figures in signoff6 are a clock latency of
   2.32 ns and a skew of 0.175 ns at the top's registers (slow).
