@@ -24,20 +24,20 @@ except = [
     # clock buffers
     "eco1_clkbuf_*",
     # removed start cells
-    "_13689_", "_16193_", "_16204_", "_16758_", "_18322_", "_18323_", "_18324_", "_18325_", "_18333_",
-    "_20247_", "_21194_", "_26914_", "remap7588", "remap7589", "_26913_", "load_slew4699", "_26909_",
-    "rebuffer1463", "_26908_", "_26907_", "_13688_", "_13687_"
+    "_13689_", "_16753_", "_16755_", "_17845_", "_18321_", "_19296_", "_20247_", "_20717_", "_21194_",
+    "_26914_", "rebuffer6841", "rebuffer7397", "rebuffer7398", "_26913_", "_26909_", "_26908_", "_26907_",
+    "_13688_", "_13687_"
 ]
 reason = "ECO 1 adds MONITOR's five flops with their clock buffers and removes the start gates that its patch left unused"
 
 # Size of the change (derived in runs/eco1.rst)
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 80
 
 [[goal]]
 figure = "cells_removed"
-max = 40
+max = 30
 
 [[goal]]
 figure = "cells_moved"
@@ -49,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 250
 
 # The chip's grid joins the top's TopMetal2 straps where they end, at the left and right edges of the
 # die: both ends of every strap, VSS at 13.78 um and VDD at 23.78 um from the bottom edge (10 and 20 um above

@@ -141,12 +141,12 @@ class Netlist:
 
 # Bit-parallel simulation over random values of the shared register outputs and ports
 class Signatures:
-    def __init__(self, netlist, seed, forced=None):
+    def __init__(self, netlist, seed, forced=None, forced_nets=None):
         self.netlist = netlist
         self.mask = (1 << SIGNATURE_BITS) - 1
         self.seed = seed
         self.forced = forced or {}
-        self.values = {}
+        self.values = {net: self.mask if value else 0 for net, value in (forced_nets or {}).items()}
 
     def leaf_key(self, net):
         driver = self.netlist.driver.get(net)
@@ -371,6 +371,81 @@ class Patch:
                 return output
         return None
 
+    def needed_value(self, start_net, movable, reach, moves, cells):
+        """The signature that the movable loads of start_net would need, from the start with those loads on
+        a probe net held at 0 and at 1, or None where no value gives the new function"""
+        probe = f"{PREFIX}probe"
+        trial = apply(self.start, self, moves + [(load, pin, start_net, probe) for load, pin in movable], cells)
+        low = Signatures(trial, 1, forced_nets={probe: 0})
+        high = Signatures(trial, 1, forced_nets={probe: 1})
+        needed = 0
+        known = 0
+        for name, pin in reach:
+            net = trial.insts[name][1][pin]
+            target = self.new_sig.value(self.new.insts[name][1][pin])
+            at_low, at_high = low.value(net), high.value(net)
+            care = at_low ^ at_high
+            if (at_low ^ target) & ~care & self.mask:
+                return None
+            value = ~(at_high ^ target) & care & self.mask
+            if (needed ^ value) & known & care:
+                return None
+            needed |= value
+            known |= care
+        if not known:
+            return None
+        return needed, known
+
+    def monitor_gate_for(self, start_net, needed, monitor_net):
+        """A monitor gate on start_net whose output has the needed value, beside start_net's driver: the net or
+        the monitor bit, the net and not the monitor bit, or the same with the monitor bit gated by one of the
+        registers that the net reads"""
+        value, known = needed
+        x = self.start_sig.value(start_net)
+        m = self.new_sig.leaf(self.new.driver_net(self.monitor_key))
+        driver = self.start.driver.get(start_net)
+        inverter = None
+        if driver is not None and self.start.insts[driver[0]][0].startswith("sg13g2_inv_"):
+            inverter = self.start.insts[driver[0]][1]["A"]
+        choices = [(None, None)] + [(register, pin) for register, pin in sorted(support_registers(self.start, start_net))]
+        for register, pin in choices:
+            if register is None:
+                # the monitor bit alone, where the registers behind the loads need nothing more
+                forms = [("or_monitor", x | m), ("and_not_monitor", x & ~m & self.mask)]
+            else:
+                a_net = self.start.insts[register][1][pin]
+                a = self.start_sig.value(a_net)
+                forms = [("or", x | (a & m)), ("and_not", x & ~(a & m) & self.mask)]
+            for form, result in forms:
+                if (result ^ value) & known:
+                    continue
+                before = set(self.cells)
+                number = len(self.monitor_gates) + 1
+                output = self.new_net()
+                if form == "or_monitor":
+                    names = [self.add_cell("sg13g2_or2_1", {"A": start_net, "B": monitor_net, "X": output},
+                                           name=f"{PREFIX}monitor_{number}")]
+                elif form == "and_not_monitor":
+                    names = [self.add_cell("sg13g2_nor2b_1", {"A": monitor_net, "B_N": start_net, "Y": output},
+                                           name=f"{PREFIX}monitor_{number}")]
+                elif form == "or":
+                    names = [self.add_cell("sg13g2_a21o_1", {"A1": a_net, "A2": monitor_net, "B1": start_net, "X": output},
+                                           name=f"{PREFIX}monitor_{number}")]
+                elif inverter is not None:
+                    # the start's inverter onto the zeroing net gives way to an AND-OR-invert
+                    names = [self.add_cell("sg13g2_a21oi_1", {"A1": a_net, "A2": monitor_net, "B1": inverter, "Y": output},
+                                           name=f"{PREFIX}monitor_{number}")]
+                else:
+                    both = self.new_net()
+                    names = [self.add_cell("sg13g2_nand2_1", {"A": a_net, "B": monitor_net, "Y": both}, name=f"{PREFIX}monitor_{number}a"),
+                             self.add_cell("sg13g2_and2_1", {"A": start_net, "B": both, "X": output}, name=f"{PREFIX}monitor_{number}b")]
+                self.monitor_gates[output] = names
+                if driver is not None:
+                    for name in set(self.cells) - before:
+                        self.anchors[name] = driver[0]
+                return output
+        return None
+
     def drop_gate(self, output):
         for name in self.monitor_gates.pop(output):
             del self.cells[name]
@@ -383,6 +458,18 @@ class Patch:
             raise SystemExit(f"patch: the new netlist's port net {net} has no equal in the start netlist")
         name, pin = driver
         master, pins = self.new.insts[name]
+        # Buffers and inverter pairs of the new netlist are its own fanout repair: the start net is buffered
+        # where it stands, so the patch takes what they carry.
+        if re.match(r"sg13g2_(buf|dlygate)", master):
+            result = self.realize(pins["A"], near)
+            self.realized[net] = result
+            return result
+        if master.startswith("sg13g2_inv_"):
+            inner = self.new.driver.get(pins["A"])
+            if inner is not None and self.new.insts[inner[0]][0].startswith("sg13g2_inv_"):
+                result = self.realize(self.new.insts[inner[0]][1]["A"], near)
+                self.realized[net] = result
+                return result
         if self.new.storage(name):
             if name in self.start.insts:
                 # a register that both have: its output, whichever net carries it in the start netlist
@@ -404,6 +491,32 @@ class Patch:
         if off != signature and off not in (0, self.new_sig.mask) and self.by_signature.get(off):
             self.insertions.append((net, output, off))
         return output
+
+
+def near_nets(netlist, net, levels, depth=4):
+    """The start nets within depth gates before a register input, zeroing nets behind an inverter first,
+    then the farther ones first"""
+    found = []
+    frontier = [(net, 0)]
+    seen = set()
+    while frontier:
+        current, distance = frontier.pop(0)
+        if current in seen or distance > depth:
+            continue
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if driver is None or netlist.storage(driver[0]):
+            continue
+        found.append((current, distance))
+        for item in netlist.combinational_inputs(driver[0]).values():
+            frontier.append((item, distance + 1))
+
+    def order(item):
+        current, distance = item
+        driver = netlist.driver[current]
+        behind_inverter = netlist.insts[driver[0]][0].startswith("sg13g2_inv_")
+        return (not behind_inverter, -distance, current)
+    return [current for current, _ in sorted(found, key=order)]
 
 
 def logic_level(netlist, net, levels):
@@ -447,6 +560,18 @@ def support_registers(netlist, net):
             continue
         stack.extend(netlist.combinational_inputs(driver[0]).values())
     return found
+
+
+def load_reach_of(netlist, name, pin):
+    """The registers that one load pin leads to: itself if it is a register's, else those after its cell"""
+    if netlist.storage(name):
+        return {(name, pin)}
+    master, pins = netlist.insts[name]
+    reach = set()
+    for out_pin, out_net in pins.items():
+        if netlist.direction(master, out_pin) == "output":
+            reach |= forward_registers(netlist, out_net)
+    return reach
 
 
 def forward_registers(netlist, net, limit=20000):
@@ -561,6 +686,46 @@ def main():
     moves = []
     levels = {}
     monitor_net = patch.realize(new.driver_net(args.monitor))
+
+    # First the start's own nets near the changed registers: for each, the value that it would need for the
+    # registers behind it to take the new function, from two simulations with the net held at 0 and at 1,
+    # and a monitor gate on it where one of its forms gives that value.
+    for name, pin in targets:
+        if (name, pin) in satisfied:
+            continue
+        for start_net in near_nets(start, start.insts[name][1][pin], levels):
+            # the loads of the net that serve changed registers alone; the others keep the start net
+            movable = []
+            reach = set()
+            for load, load_pin in start.loads[start_net]:
+                if load == "":
+                    continue
+                load_reach = load_reach_of(start, load, load_pin)
+                if load_reach and load_reach <= target_set - satisfied:
+                    movable.append((load, load_pin))
+                    reach |= load_reach
+            if not movable:
+                continue
+            needed = patch.needed_value(start_net, movable, reach, moves, cells)
+            if needed is None:
+                continue
+            gate = patch.monitor_gate_for(start_net, needed, monitor_net)
+            if gate is None:
+                continue
+            candidate = [(load, load_pin, start_net, gate) for load, load_pin in movable]
+            trial = apply(start, patch, moves + candidate, cells)
+            trial_sig = Signatures(trial, 1)
+            newly = {(load, load_pin) for load, load_pin in reach
+                     if trial_sig.value(trial.insts[load][1][load_pin]) == patch.new_sig.value(new.insts[load][1][load_pin])}
+            if newly == reach:
+                moves += candidate
+                satisfied |= newly
+                # the gate stands among the loads that it takes over, where the start net already reaches
+                for cell in patch.monitor_gates[gate]:
+                    patch.anchors[cell] = [load for load, _ in movable]
+                break
+            patch.drop_gate(gate)
+
     for new_net, output, off in patch.insertions:
         # A zeroing net behind an inverter goes first, since the inverter can take the monitor term itself.
         def order(net):
@@ -573,7 +738,7 @@ def main():
             for name, pin in start.loads.get(start_net, []):
                 if name == "" or name in patch.cells:
                     continue
-                reach = {(name, pin)} if start.storage(name) else forward_registers(start, start.insts[name][1][pin])
+                reach = load_reach_of(start, name, pin)
                 if reach and reach <= target_set - satisfied:
                     candidate.append((name, pin, start_net, output))
                     reached |= reach
@@ -728,8 +893,9 @@ def write_outputs(out, patch, patched, start, rewired, moves, removed, added, cl
         if sibling in locations:
             place[name] = locations[sibling]
     for name, anchor in patch.anchors.items():
-        if name in patch.cells and anchor in locations:
-            place[name] = locations[anchor]
+        points = [locations[item] for item in ([anchor] if isinstance(anchor, str) else anchor) if item in locations]
+        if name in patch.cells and points:
+            place[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     fixed = set(place)
     for _ in range(4):
         for name, (master, pins) in patch.cells.items():
@@ -746,20 +912,23 @@ def write_outputs(out, patch, patched, start, rewired, moves, removed, added, cl
             if points:
                 place[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
+    # Names as the database holds them, with the brackets of a flattened name escaped
+    def word(name):
+        return tcl_word(escape(name))
     lines = ["# Generated by eco/eco1/patch.py from the routed start and the patched RTL's synthesis; not edited by hand",
-             "set eco_nets [list " + " ".join(tcl_word(net) for net in nets) + "]",
+             "set eco_nets [list " + " ".join(word(net) for net in nets) + "]",
              "set eco_cells {}"]
     for name, (master, pins) in patch.cells.items():
-        connections = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(pins.items()))
+        connections = " ".join(f"{pin} {word(net)}" for pin, net in sorted(pins.items()))
         x, y = place.get(name, (0.0, 0.0))
-        lines.append(f"lappend eco_cells [list {tcl_word(name)} {master} [list {connections}] {x:.2f} {y:.2f}]")
+        lines.append(f"lappend eco_cells [list {word(name)} {master} [list {connections}] {x:.2f} {y:.2f}]")
     lines.append("set eco_rewire {}")
     for name, pin, old, net in list(moves) + [item for item in rewired if item[2] != item[3]]:
-        lines.append(f"lappend eco_rewire [list {tcl_word(name)} {pin} {tcl_word(old)} {tcl_word(net)}]")
-    lines.append("set eco_removed [list " + " ".join(tcl_word(name) for name in removed) + "]")
+        lines.append(f"lappend eco_rewire [list {word(name)} {pin} {word(old)} {word(net)}]")
+    lines.append("set eco_removed [list " + " ".join(word(name) for name in removed) + "]")
     lines.append("set eco_scan {}")
     for name, sibling in scan:
-        lines.append(f"lappend eco_scan [list {tcl_word(name)} {tcl_word(sibling)}]")
+        lines.append(f"lappend eco_scan [list {word(name)} {word(sibling)}]")
     (out / "patch.tcl").write_text("\n".join(lines) + "\n")
 
     # Chain report with the new flops after their siblings
