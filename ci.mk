@@ -1,7 +1,9 @@
-# CI: the sign-off's function checks of both levels, the flow gate of the strip, and the early sign-off of
-# both levels. Each step runs on its own; the last line counts them.
-CI_SIDE_BY_SIDE := ci-function-top ci-function-strip
-CI_STEPS := ci-flow ci-early-strip ci-early-top
+# CI: the sign-off's function checks of the strip and of the ECO'd top on the patched copy, the lock of every
+# configuration, the flow gate of the strip, and the early sign-off of every level. The released top's RTL
+# and bench are locked, so its function checks gave way to the ECO'd top's. Each step runs on its own; the
+# last line counts them.
+CI_SIDE_BY_SIDE := ci-function-eco1 ci-function-strip
+CI_STEPS := ci-lock-top ci-flow ci-early-strip ci-early-top ci-early-eco1
 CI_LOGS := build/ci
 SIGNOFF_CORES := 8
 
@@ -9,7 +11,7 @@ SIGNOFF_CORES := 8
 FUNCTION_CORES_TOP := 8
 FUNCTION_CORES_STRIP := 7
 
-.PHONY: ci ci-function-top ci-function-strip ci-early-strip ci-early-top
+.PHONY: ci ci-function-top ci-function-eco1 ci-function-strip ci-lock-top ci-early-strip ci-early-top ci-early-eco1
 
 # A side-by-side step writes its output and its exit status to files, which are printed once both have
 # ended. A step that leaves no status has not run, and counts as failed.
@@ -41,8 +43,14 @@ ci:
 ci-function-top:
 	signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_TOP) --out build/signoff/ci_top
 
+ci-function-eco1: eco1-source
+	signoff run signoff/tpg_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_TOP) --out build/signoff/ci_eco1
+
 ci-function-strip:
 	signoff run signoff/tpg_strip.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_STRIP) --out build/signoff/ci_strip
+
+ci-lock-top:
+	signoff run signoff/tpg_top.toml --only lock --out build/signoff/ci_top_lock
 
 # Constraints and taps of each level on its placed design
 ci-early-strip: place-strip
@@ -50,3 +58,8 @@ ci-early-strip: place-strip
 
 ci-early-top: place-top
 	signoff run signoff/tpg_top.toml --early $(TOP)/6_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
+
+# The ECO'd top is placed only by the ECO on the routed top, which CI does not build: its early sign-off reads
+# the patched copy's synthesized netlist.
+ci-early-eco1: eco1-synth
+	signoff run signoff/tpg_top_eco1.toml --early $(ECO1)/synth/tpg_top.v -j $(SIGNOFF_CORES) --out build/signoff/ci_eco1_early
