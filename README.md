@@ -12,8 +12,16 @@ multipliers, two coefficient banks of two 512x32 SRAMs each), placed four times,
 **Release 1.0 is commit 912c0cd.** One `make signoff RELEASE=1` from a clean clone of it (run signoff6,
 `runs/signoff6.rst`, 18:46 to 00:14, 5 h 28 min) gave **SIGNOFF PASS** for the strip and for the top under
 the sign-off command's release bars, with `signoff/pending` empty, every own check passing and the hand-off
-views built and checked; `make signoff` exited 0 through its own verdict check. Later commits change
-documents, run records and the wording of the views manifest's notes, and add `make rcx-probe`.
+views built and checked; `make signoff` exited 0 through its own verdict check. Rebuild it with
+`make signoff RELEASE_SET=1.0` from a clean clone of that commit or of any later one.
+
+**Release 1.1 is in preparation and not signed off.** It is release 1.0 with ECO 1, which adds `MONITOR`
+(bit 8 of `SPIKE_FRACTION`: spikes flagged, their energy kept) to the routed top as a functional ECO. The
+strip is unchanged. The ECO's RTL, model and testbench are patches in `eco/eco1/` on a copy of the frozen
+sources, the ECO stage edits release 1.0's routed top after checking that it rebuilt byte for byte, and the
+ECO'd top signs off as the level `tpg_top_eco1` (plan in `doc/eco1.rst`, record in `runs/eco1.rst`).
+`make signoff` now builds and signs off release 1.1; its release run is still to come, so the table below
+is release 1.0's.
 
 ## Targets and results
 
@@ -65,19 +73,42 @@ What is closed:
   the clock trees of both levels at every corner, the grid's drop and current density, TopMetal2 spacing, the
   macro-pin resets, the floorplan targets and the views' checks all pass.
 - `make views` writes the hand-off set of both levels into `build/views` with a manifest, and checks it. The
-  parasitics are one nominal extraction a level, `LEVEL.nominal.spef`, which serves all three corners.
-- CI runs both levels' bench, coverage and mutant draws side by side, the strip's flow gate with its
-  equivalence proof, and the early sign-off of both levels: `ci: 5 passed, 0 failed` in 9 to 12 minutes on clean clones, last of af3d187 (later commits change documents and run records).
+  parasitics are one nominal extraction a level, `LEVEL.nominal.spef`; the sign-off times its slow and fast
+  corners on that extraction with the wire capacitance scaled by 1.12 and 0.88 (`runs/rc_corners.rst`).
+- ECO 1 (release 1.1 in preparation): `MONITOR` in the specification and the interface, the change's plan
+  (`doc/eco1.rst`) and its review (`doc/design_review.rst`, section ECO 1), the RTL, model and testbench patches
+  in `eco/eco1/`, and the ECO stage on the rebuilt routed top of release 1.0, which first checks the start's
+  hashes against signoff6's (and stops on a changed start: `make eco1-start-fault`). The patch adds 44 cells
+  (5 flops, 3 clock buffers, 20 monitor gates at the crystals' zeroing, 16 gates of the ring node's cones),
+  removes 19 that it left unused and moves none (`runs/eco1.rst`).
+- On the ECO'd top, the sign-off's `equiv` proves 1,097 of 1,097 registers, 34 outputs and 256 macro inputs
+  against the patched copy's synthesis, and `frozen` passes (56 cells added with the repair buffers, 19
+  removed, 0 moved or resized, 167 nets rerouted) (run eco1_try3). On the patched copy the bench passes all 12
+  runs, coverage is 100% of lines and 99.6% of branches, and the mutant draws catch 28 of 30 and 19 of 20.
+  The own scan shift, reset-X and floorplan checks pass on the ECO'd top's own netlist (chain 16 now 551 flops).
+- CI runs the strip's and the ECO'd top's bench, coverage and mutant draws side by side, the lock check of
+  every configuration, the strip's flow gate with its equivalence proof, and the early sign-off of the placed
+  strip and top and of the ECO'd top's synthesized netlist. Its last whole run before ECO 1 gave `ci: 5 passed,
+  0 failed` in 9 to 12 minutes on clean clones (af3d187).
 
-What is open (weaknesses of release 1.0; see `runs/`):
+What is open (release 1.1, and weaknesses of release 1.0; see `runs/`):
+
+- Release 1.1 is not signed off: its release run, one `make signoff RELEASE=1` from a clean clone, is still
+  to come. Until then the hand-off set that has passed is release 1.0's.
 
 - The worst hold in flat timing, +0.046 ns (shift, fast), lies 40 ps below either level's own figure, on a
   strip's crossing from the configuration transfer's `acknowledge` register to its synchronizer, which shift
   mode times in one clock.
-- The SPEF handed over is one nominal extraction. The extraction rules that the layout and the sign-off use
-  hold one corner, and the sign-off times all three corners on that one extraction. The kit's min, nom and
-  max rules for another extractor's tables give 2.2 to 2.8 times the wire capacitance on the strip
-  (`make rcx-probe`) and are used by neither; corner RC is left to the chip's own extraction.
+- The SPEF handed over, `LEVEL.nominal.spef`, is the router's one extraction of each level at nominal RC,
+  with the kit's pattern rules, the only extraction rules that the layout and the sign-off use. The sign-off
+  extracts each level once with the same rules and times each corner on a file of its own made from that
+  extraction, with the wire capacitance scaled by 1.12 at slow and 0.88 at fast and the resistance left as
+  it is (140.1, 125.1 and 110.1 pF on the strip in signoff6). Corner RC is thus a fixed 12% on capacitance
+  rather than an extraction at each corner, and the strips' timing views carry nominal wires at every corner.
+  The kit's min, nom and max rules, made with open-source tools, give 0.33 to 0.42 fF per micron of routed
+  wire on the strip, against 0.148 fF from the pattern rules and 0.126 to 0.160 fF in the sign-off's corner
+  files (`make rcx-probe` on strip_route6, run record rc_corners). Neither the layout nor the sign-off uses
+  them, and calibrated corner RC is left to the chip's own extraction.
 - The RTL check is not a full proof: 7 of the strip's 5,974 and 208 of the top's 3,562 compare points rest on
   20,000 random cycles (sign-off notes of signoff6).
 - Survivors of the mutant draws that no port-level test can see are explained in `runs/mutants1.rst`,
@@ -92,10 +123,11 @@ What is open (weaknesses of release 1.0; see `runs/`):
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | CI: installs what it needs and runs `make ci` |
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top and of the strip, the two levels side by side on 8 and 7 cores, then the strip's flow gate (through scan stitching, gate checks, equivalence of the stitched netlist with the RTL, floorplan and scan check), and the early sign-off of both placed levels; ends with `ci: N passed, N failed` |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the ECO'd top (on the patched copy) and of the strip, side by side on 8 and 7 cores, the lock check of the released top, then the strip's flow gate (through scan stitching, gate checks, equivalence of the stitched netlist with the RTL, floorplan and scan check), and the early sign-off of the placed strip and top and of the ECO'd top's synthesized netlist; ends with `ci: N passed, N failed` |
 | `make all` | synthesis and layout of both levels through placement |
 | `make views` | the hand-off set of both levels in `build/views` (GDS, LEF, Liberty at slow, typ and fast, one nominal SPEF, netlists with and without supplies, SDC of each mode) with `MANIFEST.tsv`, then their checks (`make check-views`) |
-| `make signoff` | every level from a clean checkout to GDS and its hand-off views, then the sign-off of the strip and of the top (in that order, since the top reads the strip's run) and the project's own checks, and fails unless both levels give SIGNOFF PASS and every own check passes; `RELEASE=1` adds the command's release bars and `RECORD=1` writes the runs' figures into `runs/signoff.csv` |
+| `make eco1` | ECO 1 on the rebuilt routed top: the patched copy (`make eco1-source`), its synthesis, the start's hash check, the patch (`eco/eco1/patch.py`) and the ECO stage, into `build/eco1`; `make eco1-gds` its GDS |
+| `make signoff` | every level from a clean checkout to GDS, ECO 1 on the top and the hand-off views of release 1.1, then the sign-off of the strip and of the ECO'd top `tpg_top_eco1` (in that order, since the top reads the strip's run) and the project's own checks on those layouts, and fails unless both give SIGNOFF PASS and every own check passes; `RELEASE_SET=1.0` builds, hands over and signs off release 1.0's strip and top instead; `RELEASE=1` adds the command's release bars and `RECORD=1` writes the runs' figures into `runs/signoff.csv` |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) before the first build.
 The flow needs the installed sign-off command `signoff` (version 1.6d), OpenROAD, Verilator and the IHP SG13G2
@@ -107,8 +139,9 @@ clocking, constraining and testing the block are in `doc/integration.rst`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review table (`design_review.rst`), integration notes for the chip team (`integration.rst`, with the pin tables that `make pin-table` generates) |
-| `rtl/` | SystemVerilog, one module per file; `tpg_pkg.sv` holds `N_MUL` |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), ECO 1's plan (`eco1.rst`), design review table (`design_review.rst`), integration notes for the chip team (`integration.rst`, with the pin tables that `make pin-table` generates) |
+| `rtl/` | SystemVerilog, one module per file; `tpg_pkg.sv` holds `N_MUL` (release 1.0, frozen) |
+| `eco/` | ECO 1: RTL, model and testbench patches, the patch script, the ECO stage and its make include |
 | `model/` | the reference model that the testbench uses |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
