@@ -12,6 +12,23 @@ layout byte for byte. Both levels gave SIGNOFF PASS under the sign-off command's
 pending and every one of the project's own checks passing. The weaknesses that remain are listed under
 "What was not checked" below.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which adds ``MONITOR`` as bit 8 of the top node's ``SPIKE_FRACTION``
+(address 0x001, reset 0). With ``MONITOR`` = 1 the spike flags are sent as before but a flagged crystal keeps
+its energy in the sums and the tower time, and with ``MONITOR`` = 0 the block behaves as release 1.0 bit for
+bit. A write now keeps bits 8 to 0 of the data field, so a host that writes ones above bit 7 turns the
+monitor on (*Waiheke-TPG interface*, section Registers). The strip is unchanged.
+
+The ECO changed the routed top in place, so the views change as follows. The top's GDS, netlists, SPEF and
+Liberty views are those of the ECO'd top. Its outline, pins, pin order, placement of every release 1.0 cell
+and clock tree are as in release 1.0, which the sign-off's ``frozen`` check holds; 44 cells were added (five
+flops, three clock buffers, 36 gates) and 19 that drove nothing afterwards removed. Scan chain 16 has 551 flops
+instead of 546, the five new flops sitting in the ring_clk and core_clk parts of it, so a full scan load takes
+551 shift cycles (22.0 us at 25 MHz). The strip's views are release 1.0's. Release 1.1 has not been through
+its release run yet; where the notes below give a figure of release 1.0, they say so.
+
 Outline and placement
 ---------------------
 
@@ -193,11 +210,12 @@ Chains                  Flops  core_clk  ring_clk  Lockup latches  Source
 1, 5, 9, 13 (k = 1)     439    430       9         1               strip's stitching, strip_route6
 2, 6, 10, 14 (k = 2)    439    407       32        1               strip's stitching, strip_route6
 3, 7, 11, 15 (k = 3)    439    191       248       1               strip's stitching, strip_route6
-16                      546    474       72        1               top's stitching, top_route7
+16                      551    476       75        1               top_route7 with ECO 1's five flops
 17                      546    546       0         0               top's stitching, top_route7
 ======================  =====  ========  ========  ==============  ==================================
 
-The longest chain has 546 flops, so a full load takes 546 shift cycles, 21.8 us at 25 MHz. In shift both
+The longest chain has 551 flops in release 1.1 (546 in release 1.0), so a full load takes 551 shift cycles,
+22.0 us at 25 MHz. In shift both
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses every reset
 synchronizer, so the tester controls both resets directly, and it holds them high while it shifts.
 ``scan_en`` also opens every clock gate and holds the SRAM enables ``A_MEN`` and ``A_WEN`` off, so that the

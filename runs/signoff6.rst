@@ -153,4 +153,6 @@ What this run did not close
 - The RTL check is not a full proof: 7 of the strip's 5,974 and 208 of the top's 3,562 compare points rest on
   20,000 random cycles.
 - The hand-off SPEF is one nominal extraction, which serves all three corners, as it does in the sign-off.
+  (Corrected later, in ``rc_corners.rst``: the sign-off times slow and fast on that extraction with the wire
+  capacitance scaled by 1.12 and 0.88.)
 - The release DRC ran the command's 590-rule deck; the kit's extra rules ran in signoff5 on the same GDS.
