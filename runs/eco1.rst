@@ -144,6 +144,43 @@ clocks and edges, resets and sets, and 256 of 256 macro inputs, with ``scan_en``
 not compared. Nothing was left undecided, where the release's RTL check had left 208 of the top's points to
 random cycles.
 
+Testbench on the patched copy
+-----------------------------
+
+The model and testbench patches were written from the specification and the interface by another engineer
+than the RTL patch's author. ``signoff run signoff/tpg_top_eco1.toml --only design,bench,coverage,mutants``
+(run h_function) passed:
+
+==================  =========  ============================================================================
+Run                 Seconds    What it covers of ECO 1
+==================  =========  ============================================================================
+config              7.0        the width case: 0xFFFF_FFFF_FFFF_FF5A reads back 0x15A and turns the monitor
+                               on, which the model follows through the rest of the run
+monitor             1.5        spikes at the corners, edges and centre flagged and kept with ``MONITOR`` = 1,
+                               in the strip sums, the tower sum and the tower time; ``MONITOR`` toggled in
+                               traffic with f and alone, the first word of each value; read-back of bit 8
+monitor_reset       2.5        a ring reset alone and a core reset alone in each phase of a transfer that
+                               carries bit 8, the reload that sends it again, the first access after each
+the other nine      32.0       release 1.0's runs, unchanged
+==================  =========  ============================================================================
+
+Coverage was 100% of lines (540 of 540) and 99.57% of branches (234 of 235, the hold arm of
+``tpg_window.sv:39``, as in release 1.0). The mutant draws caught 28 of 30 (3 others proved equivalent) and 19
+of 20. The survivors are release 1.0's (``mutants1.rst``): none of the draw fell in ECO 1's logic, so that
+logic is held by the faults below rather than by the mutant bars.
+
+Each new check was seen to fail once on a bad input, in a scratch copy with faults switched on by plusargs:
+the patched bench on release 1.0's RTL (``config`` 147 mismatches, reading 0x05A for 0x15A, ``monitor`` 9,463,
+``monitor_reset`` 19,717); a spike zeroed with the monitor on; a crystal under its threshold let through by
+the monitor; bits 7 to 0 or 9 to 0 kept on a write; ``MONITOR`` never loaded; ``MONITOR`` applied one word
+after f; the switch about 10 crossings late; a reload without bit 8. Each fails at least one of the three runs.
+
+Weaknesses found: the bench's twelve runs take 45 to 47 s together under the sign-off, over the 40 s that
+the sign-off advises for gate simulation and mutants (release 1.0's nine runs take about 42 s of it). A core
+reset's clearing of the ``MONITOR`` copy cannot be seen at the ports, since the same reset clears f, and with
+f = 0 the monitor changes nothing; a lost reset there would go unseen. The switch point is checked within the
+interface's window of two ring cycles, not to the crossing.
+
 What was not run
 ----------------
 
