@@ -146,14 +146,14 @@ Address   Register            Access  Reset  Bits
 ========  ==================  ======  =====  ======================================================
 
 ``MONITOR`` is in release 1.1 only, which adds it to release 1.0 as ECO 1. With ``MONITOR`` = 0 the trigger
-words are those of release 1.0, bit for bit. With ``MONITOR`` = 1 the spike flags in the word are unchanged, but a
-flagged crystal keeps its energy: it enters its strip sum, the tower sum and the choice of tower time as if it
+words are those of release 1.0, bit for bit. With ``MONITOR`` = 1 the spike flags in the word are unchanged,
+but a flagged crystal keeps its energy: it enters its strip sum, the tower sum and the choice of tower time as if it
 were no spike (see the specification, section Spike filter and sums). This lets the flag rate be compared with
 the real spike rate while the fraction is being set on a running detector.
 
 A write keeps as many low bits of the data field as its register has and drops the rest. For
-``SPIKE_FRACTION`` that is bits 8 to 0 in release 1.1, so bits 63 to 9 are dropped, and a read returns bit 8 with
-f. Release 1.0 kept bits 7 to 0 only. A host that writes ones above bit 7 (for example
+``SPIKE_FRACTION`` that is bits 8 to 0 in release 1.1, so bits 63 to 9 are dropped, and a read returns bit 8
+with f. Release 1.0 kept bits 7 to 0 only. A host that writes ones above bit 7 (for example
 0xFFFF_FFFF_FFFF_FF5A) therefore turns the monitor on in release 1.1, and reads back 0x15A.
 
 Strip nodes (hop 1 to 4, strip s = hop - 1):
@@ -222,11 +222,11 @@ that window, but at exactly one of them, and never a word that mixes the two val
 Reload after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset alone clears the core copies (pedestals, thresholds, the spike fraction and ``MONITOR`` become 0) and sets a
-flag in each node's core side. The flag crosses to the ring side through a synchronizer. The ring side then
-sets CORE_RESET_SEEN and RELOAD_BUSY, waits for any open transfer to end, and sends its shadow registers to the
-core side one by one, in address order, ``SPIKE_FRACTION`` with its bit 8. RELOAD_BUSY falls when the last one has been acknowledged. The first
-transfer of a reload clears the flag, so a core reset that comes during a reload starts another one after it.
+A core reset alone clears the core copies (pedestals, thresholds, the spike fraction and ``MONITOR`` become 0)
+and sets a flag in each node's core side. The flag crosses to the ring side through a synchronizer. The ring
+side then sets CORE_RESET_SEEN and RELOAD_BUSY, waits for any open transfer to end, and sends its shadow
+registers to the core side one by one, in address order, ``SPIKE_FRACTION`` with its bit 8. RELOAD_BUSY falls
+when the last one has been acknowledged. The first transfer of a reload clears the flag, so a core reset that comes during a reload starts another one after it.
 A reload completes within 120 ring cycles after the core reset ends. While it runs, the words use the core copies
 as far as they have been sent.
 
