@@ -5,7 +5,10 @@ ECO 1 adds ``MONITOR`` (``SPIKE_FRACTION`` bit 8) to the routed top of release 1
 filter monitor mode* describes. This record gives how the patch was found, what it added, removed and moved,
 the repairs, the proofs and the slack before and after. The start is release 1.0's ``top_route7`` as
 ``make layouts`` rebuilt it on 2026-12-27: its ``final.def`` and ``final.gds`` hashed equal to signoff6's
-(``build/eco1/start.hash.txt``: both ``OK``).
+(``build/eco1/start.hash.txt``: both ``OK``). The same check on a copy of the start whose DEF has one
+filler cell placed 1 um off stops the ECO (``make eco1-start-fault``: ``build/tpg_top/final.def: FAILED``,
+``PASS  the changed start stops the ECO``). A clean clone at commit 1dd1cb9 rebuilt both the start and the
+ECO'd top byte for byte (DEF, GDS and netlist, SHA-256 compared).
 
 Patch method
 ------------
