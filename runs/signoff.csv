@@ -34,3 +34,21 @@ tpg_top,setup_slack_ns,0.681788
 tpg_top,synth_cells,14415
 tpg_top,timed_endpoints,7113
 tpg_top,wire_length_um,1.6209e+06
+tpg_top_eco1,bench_cycles_per_word,3
+tpg_top_eco1,bench_latency_cycles,14
+tpg_top_eco1,bench_workload_end_ns,940237
+tpg_top_eco1,bench_workload_start_ns,931114
+tpg_top_eco1,cell_area_um2,237717
+tpg_top_eco1,core_area_um2,5.95347e+06
+tpg_top_eco1,die_area_um2,5.98421e+06
+tpg_top_eco1,excepted_endpoints,2316
+tpg_top_eco1,exceptions,12
+tpg_top_eco1,hold_slack_ns,0.061044
+tpg_top_eco1,max_delays_ns,244.999
+tpg_top_eco1,outline_aspect,2.50367
+tpg_top_eco1,period_ns,8.333
+tpg_top_eco1,power_mw,102.238
+tpg_top_eco1,setup_slack_ns,0.1827
+tpg_top_eco1,synth_cells,14475
+tpg_top_eco1,timed_endpoints,7139
+tpg_top_eco1,wire_length_um,1.62654e+06
