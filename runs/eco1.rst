@@ -117,6 +117,30 @@ route markers          0               0
 antennas               0               0
 =====================  ==============  ==============
 
+Sign-off timing before and after
+--------------------------------
+
+The sign-off's timing of the kept layout (the trial run eco1_signoff1 on a clean clone of 1dd1cb9, and the
+same figures in eco1_record), beside release 1.0's top in signoff6. Every item of ``slack`` passed (45 of 45),
+with ``parasitics``, ``electrical``, ``clocks``, ``corners``, ``constrained``, ``exceptions`` and ``sdc``.
+
+===================  ==============================  ==============================
+Worst slack (ns)     release 1.0 (signoff6)          ECO 1 (eco1_signoff1)
+                     slow / typ / fast               slow / typ / fast
+===================  ==============================  ==============================
+setup, func          +0.682 / +2.239 / +2.861        +0.183 / +2.239 / +2.861
+hold, func           +0.382 / +0.192 / +0.089        +0.210 / +0.116 / +0.061
+setup, shift         +14.332 / +16.486 / +17.682     +14.318 / +16.460 / +17.662
+hold, shift          +0.382 / +0.192 / +0.089        +0.210 / +0.116 / +0.061
+===================  ==============================  ==============================
+
+The worst setup path now runs from ``u_config.spike_fraction[3]`` through crystal 9's compare and its monitor
+gate ``eco1_monitor_3`` (``sg13g2_a21oi_2``, six loads) to ``u_spike_filter.filtered[110]``: the monitor gate
+added about a gate delay to a path that the start's repair had left with half a nanosecond. The worst hold is
+a scan hop of the start, ``u_config.u_transfer.core_data[7]`` into ``spike_fraction[7]``'s scan input, in both
+modes at the fast corner: the clock buffer that the core copy's gated clock gained for ``spike_monitor``
+loads that gate's output, so ``spike_fraction`` clocks about 30 ps later than in release 1.0.
+
 Size of the change and its goals
 --------------------------------
 
