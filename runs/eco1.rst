@@ -138,8 +138,9 @@ The worst setup path now runs from ``u_config.spike_fraction[3]`` through crysta
 gate ``eco1_monitor_3`` (``sg13g2_a21oi_2``, six loads) to ``u_spike_filter.filtered[110]``: the monitor gate
 added about a gate delay to a path that the start's repair had left with half a nanosecond. The worst hold is
 a scan hop of the start, ``u_config.u_transfer.core_data[7]`` into ``spike_fraction[7]``'s scan input, in both
-modes at the fast corner: the clock buffer that the core copy's gated clock gained for ``spike_monitor``
-loads that gate's output, so ``spike_fraction`` clocks about 30 ps later than in release 1.0.
+modes at the fast corner, +0.139 ns in release 1.0. The clock buffer that the core copy's gated clock gained
+for ``spike_monitor`` loads that gate's output (48.3 fF against 19.9 fF), so ``spike_fraction[7]`` clocks 80 ps
+later (1.144 ns against 1.065 ns at its clock pin) while its scan source does not move.
 
 Size of the change and its goals
 --------------------------------
