@@ -21,7 +21,10 @@ strip is unchanged. The ECO's RTL, model and testbench are patches in `eco/eco1/
 sources, the ECO stage edits release 1.0's routed top after checking that it rebuilt byte for byte, and the
 ECO'd top signs off as the level `tpg_top_eco1` (plan in `doc/eco1.rst`, record in `runs/eco1.rst`).
 `make signoff` now builds and signs off release 1.1; its release run is still to come, so the table below
-is release 1.0's.
+is release 1.0's. A trial sign-off of the ECO'd top under the release bars on a clean clone of 1dd1cb9 (run
+eco1_signoff1, the strip standing on signoff6's run of the same GDS) passed 30 checks, `frozen` and `equiv`
+among them, and failed only `record`, since the recorded figures were committed after that clone
+(`runs/eco1.rst`).
 
 ## Targets and results
 
@@ -83,18 +86,33 @@ What is closed:
   removes 19 that it left unused and moves none (`runs/eco1.rst`).
 - On the ECO'd top, the sign-off's `equiv` proves 1,097 of 1,097 registers, 34 outputs and 256 macro inputs
   against the patched copy's synthesis, and `frozen` passes (56 cells added with the repair buffers, 19
-  removed, 0 moved or resized, 167 nets rerouted) (run eco1_try3). On the patched copy the bench passes all 12
+  removed, 0 moved or resized, 167 nets rerouted) (runs eco1_try3 and eco1_signoff1). In eco1_signoff1 every
+  check but `record` passed under the release bars: setup +0.183 ns (slow, func; release 1.0 +0.682), hold
+  +0.061 ns (fast, both modes; release 1.0 +0.089), power 102.24 mW, drop 0.257% (VDD) and 0.244% (VSS), DRC
+  0 markers (590 rules), LVS clean, gate simulation of all 12 runs on both netlists. The 18 recorded figures
+  of the level were then written by the sign-off's `--record` (run eco1_record). On the patched copy the bench passes all 12
   runs, coverage is 100% of lines and 99.6% of branches, and the mutant draws catch 28 of 30 and 19 of 20.
   The own scan shift, reset-X and floorplan checks pass on the ECO'd top's own netlist (chain 16 now 551 flops).
 - CI runs the strip's and the ECO'd top's bench, coverage and mutant draws side by side, the lock check of
   every configuration, the strip's flow gate with its equivalence proof, and the early sign-off of the placed
-  strip and top and of the ECO'd top's synthesized netlist. Its last whole run before ECO 1 gave `ci: 5 passed,
-  0 failed` in 9 to 12 minutes on clean clones (af3d187).
+  strip and top and of the ECO'd top's synthesized netlist: `ci: 7 passed, 0 failed` in 16 minutes on a clean
+  clone of 34aa6f1 with an empty HOME, beside a running sign-off (ECO'd top's function step 840 s, the
+  strip's 565 s). Later commits change documents, run records and the recorded figures.
 
-What is open (release 1.1, and weaknesses of release 1.0; see `runs/`):
+What is open (release 1.1, and weaknesses of releases 1.0 and 1.1; see `runs/`):
 
 - Release 1.1 is not signed off: its release run, one `make signoff RELEASE=1` from a clean clone, is still
   to come. Until then the hand-off set that has passed is release 1.0's.
+- The ECO'd top keeps less setup slack than release 1.0 (+0.183 against +0.682 ns): each crystal's monitor
+  gate adds about a gate delay after its compare, and every start cell was held as it was. Its worst hold,
+  +0.061 ns, is a start scan hop into `spike_fraction[7]`, whose gated clock now also drives the monitor
+  flop's clock buffer.
+- The ECO'd top's RTL check, like release 1.0's, rests 208 of its 3,577 compare points on random cycles;
+  `equiv` proves every register of the ECO'd netlist against the patched copy's synthesis.
+- The patched bench's twelve runs take 45 to 47 s together, over the 40 s that the sign-off advises; a core
+  reset's clearing of the `MONITOR` copy is not visible at the ports (`runs/eco1.rst`).
+- The hand-off step's comment in the locked `flow/handoff.tcl` still says that the nominal SPEF serves all
+  three corners; the manifest, the integration notes and `runs/rc_corners.rst` give the sign-off's scaling.
 
 - The worst hold in flat timing, +0.046 ns (shift, fast), lies 40 ps below either level's own figure, on a
   strip's crossing from the configuration transfer's `acknowledge` register to its synchronizer, which shift
