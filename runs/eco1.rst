@@ -209,9 +209,44 @@ reset's clearing of the ``MONITOR`` copy cannot be seen at the ports, since the 
 f = 0 the monitor changes nothing; a lost reset there would go unseen. The switch point is checked within the
 interface's window of two ring cycles, not to the crossing.
 
+Trial sign-off (eco1_signoff1)
+------------------------------
+
+A clean clone of 1dd1cb9 with ``build/`` linked to an empty folder ran ``make view-files`` (468 s: both
+levels, ECO 1 and the views, byte for byte equal to the working build), then the sign-off of the ECO'd top
+under the release bars (``signoff run signoff/tpg_top_eco1.toml -j 8 --release``, 13,235 s, 3 h 41 min)
+with the strip standing on signoff6's run of the same strip GDS, then the project's own checks (583 s)::
+
+    PASS  equiv        6 of 6 items passed, 1959 s
+    PASS  slack        45 of 45 items passed, 1966 s
+    PASS  frozen       7 of 7 items passed, 2037 s
+    PASS  gatesim      24 of 24 items passed, 6732 s
+    PASS  power        4 of 4 items passed, 12899 s
+    PASS  rtl          7 of 7 items passed, 12914 s
+    PASS  lvs          10 of 10 items passed, 13060 s
+    PASS  drc          3 of 3 items passed, 13067 s
+    PASS  mutants      2 of 2 items passed, 13227 s
+    PASS  goals        10 of 10 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for tpg_top_eco1: run once with --record, and commit it
+    SIGNOFF FAIL tpg_top_eco1 (not signed off): 30 passed; failed: record; not applicable: lock, rebuilt, faults
+
+The record check failed because the clone predates the rows that eco1_record then wrote from the same
+layout (setup 0.1827 ns, hold 0.061044 ns, power 102.238 mW in both), which are committed now. The lock was not
+applicable in a clone with no lock beside it. The DRC ran the 590 rules of the release bars with 0 markers,
+and the kit's extra rules were not run. The RTL check rests 208 of its 3,577 compare points on random cycles,
+as release 1.0's did.
+
+Every own check passed on the ECO'd top and the strip: scan shift through all 22 chains (chain 16 551 flops),
+reset-X 14 and 58 signals, flat timing setup +0.183 ns (func, slow) and hold +0.048 ns (func, fast) and
++0.046 ns (shift, fast) on the strip's acknowledge crossing as in release 1.0, 24 clock tree runs (the new
+clock buffers have the worst clock slew, 0.303 ns at the slow corner), drop 0.280% (VDD) and 0.270% (VSS)
+of both levels, current density at most 28.1% (top Metal1), TopMetal2 spacing, macro-pin resets, floorplan
+(93 items of the top), and the views.
+
 What was not run
 ----------------
 
-The whole sign-off of the kept layout, the project's own checks on it and the release run are recorded
-separately. The patch's self-check in ``patch.py`` is a simulation on random, partly biased vectors and proves
-nothing; the proof is ``equiv``.
+The release run of release 1.1 (``make signoff RELEASE=1`` from a clean clone, with the strip's own run) is
+still to come. The patch's self-check in ``patch.py`` is a simulation on random, partly biased vectors and
+proves nothing; the proof is ``equiv``.

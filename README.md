@@ -90,7 +90,10 @@ What is closed:
   check but `record` passed under the release bars: setup +0.183 ns (slow, func; release 1.0 +0.682), hold
   +0.061 ns (fast, both modes; release 1.0 +0.089), power 102.24 mW, drop 0.257% (VDD) and 0.244% (VSS), DRC
   0 markers (590 rules), LVS clean, gate simulation of all 12 runs on both netlists. The 18 recorded figures
-  of the level were then written by the sign-off's `--record` (run eco1_record). On the patched copy the bench passes all 12
+  of the level were then written by the sign-off's `--record` (run eco1_record). Every own check passed on
+  that layout: scan shift through 22 chains, reset-X, flat timing (setup +0.183 ns, hold +0.046 ns in shift at
+  the fast corner, as in release 1.0), clock trees, drop 0.280% / 0.270% of both levels, current density,
+  TopMetal2 spacing, macro-pin resets, floorplan and views. On the patched copy the bench passes all 12
   runs, coverage is 100% of lines and 99.6% of branches, and the mutant draws catch 28 of 30 and 19 of 20.
   The own scan shift, reset-X and floorplan checks pass on the ECO'd top's own netlist (chain 16 now 551 flops).
 - CI runs the strip's and the ECO'd top's bench, coverage and mutant draws side by side, the lock check of
