@@ -98,9 +98,9 @@ What is closed:
   The own scan shift, reset-X and floorplan checks pass on the ECO'd top's own netlist (chain 16 now 551 flops).
 - CI runs the strip's and the ECO'd top's bench, coverage and mutant draws side by side, the lock check of
   every configuration, the strip's flow gate with its equivalence proof, and the early sign-off of the placed
-  strip and top and of the ECO'd top's synthesized netlist: `ci: 7 passed, 0 failed` in 16 minutes on a clean
-  clone of 34aa6f1 with an empty HOME, beside a running sign-off (ECO'd top's function step 840 s, the
-  strip's 565 s). Later commits change documents, run records and the recorded figures.
+  strip and top and of the ECO'd top's synthesized netlist: `ci: 7 passed, 0 failed` in 15 minutes on a clean
+  clone of 20ce83f with an empty HOME (ECO'd top's function step 763 s, the strip's 488 s, side by side), and
+  in 16 minutes on one of 34aa6f1 beside a running sign-off. Later commits change this README alone.
 
 What is open (release 1.1, and weaknesses of releases 1.0 and 1.1; see `runs/`):
 
