@@ -27,14 +27,15 @@ top_route6     top    GDS             +0.290 flow  0       +0.077 flow  1, 0    
 strip_route6   strip  GDS, signoff6   +0.913       0       +0.087       0         0 router, 0 deck  283,331
 top_route7     top    GDS, signoff6   +0.682       0       +0.089       0         0 router, 0 deck  237,011
 eco1 round 3   top    ECO, GDS        +0.024       0       +0.060       n/a       0 (router)        n/r
-eco1           top    ECO, GDS        +0.183       0       +0.061       n/a       0 (router)        237,717
+eco1           top    ECO, GDS,       +0.183       0       +0.061       n/a       0 router, 0 deck  237,717
+                      signoff7
 =============  =====  ==============  ===========  ======  ===========  ========  ================  =========
 
 n/r: not recorded by that run. top_route5's overflow is that of the run before and after the grid change
 (``top_route5.rst``), top_route6's that of the run before and after the Metal3 adjustment (``route6.rst``).
 The eco1 rows are ECO 1 on top_route7, with the sign-off's timing of round 3's layout (eco1_try2) and of the
-kept one (eco1_record, and the trial sign-off eco1_signoff1); an ECO's incremental route has no overflow of
-its own to report. top_route1 reached global routing with 83 tracks of overflow and, after
+kept one (eco1_record, the trial sign-off eco1_signoff1 and the release run signoff7); an ECO's incremental
+route has no overflow of its own to report. top_route1 reached global routing with 83 tracks of overflow and, after
 the change of guides and layer adjustments, routed globally with none, then failed detailed routing.
 
 Records of the runs that decided something:
@@ -60,6 +61,10 @@ Records of the runs that decided something:
 - ``signoff6.rst``: release 1.0, one ``make signoff RELEASE=1`` from a clean clone of 912c0cd, which rebuilt
   strip_route6 and top_route7 byte for byte: SIGNOFF PASS at both levels under the release bars, nothing
   pending, every own check passing, the views built and checked.
+- ``signoff7.rst``: release 1.1, one ``make signoff RELEASE=1`` from a clean clone of c942775, which rebuilt
+  release 1.0's layouts byte for byte and ran ECO 1 on the top: SIGNOFF PASS for the strip and the ECO'd
+  top under the release bars, ``lock``, ``frozen`` and ``equiv`` among the passed checks, every own check
+  passing, the views of release 1.1 built and checked (manifest copy ``signoff7_manifest.tsv``).
 - ``eco1.rst``: ECO 1 on the routed top of release 1.0: the patch method in five rounds, the patch, the ECO
   stage, the size goals, the equivalence proof and the testbench on the patched copy.
 - ``rc_corners.rst``: what the sign-off does with wire RC at each corner, and the capacitance per micron of

@@ -120,12 +120,12 @@ antennas               0               0
 Sign-off timing before and after
 --------------------------------
 
-The sign-off's timing of the kept layout (the trial run eco1_signoff1 on a clean clone of 1dd1cb9, and the
-same figures in eco1_record), beside release 1.0's top in signoff6. Every item of ``slack`` passed (45 of 45),
+The sign-off's timing of the kept layout (the release run signoff7 on a clean clone of c942775, with the
+same figures in the trial run eco1_signoff1 and in eco1_record), beside release 1.0's top in signoff6. Every item of ``slack`` passed (45 of 45),
 with ``parasitics``, ``electrical``, ``clocks``, ``corners``, ``constrained``, ``exceptions`` and ``sdc``.
 
 ===================  ==============================  ==============================
-Worst slack (ns)     release 1.0 (signoff6)          ECO 1 (eco1_signoff1)
+Worst slack (ns)     release 1.0 (signoff6)          ECO 1 (signoff7)     
                      slow / typ / fast               slow / typ / fast
 ===================  ==============================  ==============================
 setup, func          +0.682 / +2.239 / +2.861        +0.183 / +2.239 / +2.861
@@ -244,9 +244,18 @@ clock buffers have the worst clock slew, 0.303 ns at the slow corner), drop 0.28
 of both levels, current density at most 28.1% (top Metal1), TopMetal2 spacing, macro-pin resets, floorplan
 (93 items of the top), and the views.
 
+Release run (signoff7)
+----------------------
+
+One ``make signoff RELEASE=1`` from a clean clone of c942775 (``signoff7.rst``, 5 h 0 min) rebuilt the start
+byte for byte (both hashes ``OK``), ran this ECO to the same DEF and GDS as the kept build, and gave SIGNOFF
+PASS for ``tpg_strip`` and ``tpg_top_eco1`` under the release bars, with ``lock``, ``frozen``, ``equiv``,
+``goals`` and ``record`` among the ECO'd top's 32 passed checks and every own check passing. Its figures
+equal the trial's: 56 cells added, 19 removed, 0 moved or resized, 167 nets rerouted; 1,097 of 1,097
+registers, 34 of 34 outputs and 256 of 256 macro inputs proved; slack as in the table above.
+
 What was not run
 ----------------
 
-The release run of release 1.1 (``make signoff RELEASE=1`` from a clean clone, with the strip's own run) is
-still to come. The patch's self-check in ``patch.py`` is a simulation on random, partly biased vectors and
-proves nothing; the proof is ``equiv``.
+The patch's self-check in ``patch.py`` is a simulation on random, partly biased vectors and proves nothing;
+the proof is ``equiv``. The kit's extra DRC rules, outside the release deck, have not run on the ECO'd top.
