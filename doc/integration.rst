@@ -5,12 +5,15 @@ Waiheke-TPG is placed on the chip as one hard block, ``tpg_top``, with its four 
 inside. These notes give the chip team what it needs to place, power, clock, constrain and test the block. The
 ports' function, the ring protocol and the resets are specified in *Waiheke-TPG interface*.
 
-Unless a figure names another run, it comes from the current layout, top_route7 / strip_route6, both levels
-routed to GDS with the flow of commit 47590c8. Sign-off figures come from signoff6, the release run of
-release 1.0: one ``make signoff RELEASE=1`` from a clean checkout of commit 912c0cd, which rebuilt that
-layout byte for byte. Both levels gave SIGNOFF PASS under the sign-off command's release bars, with nothing
-pending and every one of the project's own checks passing. The weaknesses that remain are listed under
-"What was not checked" below.
+These notes hand over release 1.1: the strip of release 1.0 and the top after ECO 1. Unless a figure names
+another run, it comes from release 1.0's layout, top_route7 / strip_route6, both levels routed to GDS with
+the flow of commit 47590c8, and its sign-off figures from signoff6, the release run of release 1.0 (one
+``make signoff RELEASE=1`` from a clean checkout of commit 912c0cd). Where ECO 1 changed a figure of the top,
+section Release 1.1 gives it from signoff7, the release run of release 1.1: one ``make signoff RELEASE=1``
+from a clean checkout of commit c942775, which rebuilt release 1.0's layouts byte for byte, ran ECO 1 on the
+top and signed off the strip and the ECO'd top. Both releases gave SIGNOFF PASS at both levels under the
+sign-off command's release bars, with nothing pending and every one of the project's own checks passing. The
+weaknesses that remain are listed under "What was not checked" below.
 
 Release 1.1
 -----------
@@ -21,13 +24,25 @@ its energy in the sums and the tower time, and with ``MONITOR`` = 0 the block be
 bit. A write now keeps bits 8 to 0 of the data field, so a host that writes ones above bit 7 turns the
 monitor on (*Waiheke-TPG interface*, section Registers). The strip is unchanged.
 
-The ECO changed the routed top in place, so the views change as follows. The top's GDS, netlists, SPEF and
-Liberty views are those of the ECO'd top. Its outline, pins, pin order, placement of every release 1.0 cell
-and clock tree are as in release 1.0, which the sign-off's ``frozen`` check holds; 44 cells were added (five
-flops, three clock buffers, 36 gates) and 19 that drove nothing afterwards removed. Scan chain 16 has 551 flops
-instead of 546, the five new flops sitting in the ring_clk and core_clk parts of it, so a full scan load takes
-551 shift cycles (22.0 us at 25 MHz). The strip's views are release 1.0's. Release 1.1 has not been through
-its release run yet; where the notes below give a figure of release 1.0, they say so.
+The ECO changed the routed top in place, so the views change as follows (manifest of signoff7, a copy in
+the run records). The top's GDS, netlists, SPEF and Liberty views are those of the ECO'd top. Its outline,
+pins, pin order, placement of every release 1.0 cell and clock tree are as in release 1.0, which the
+sign-off's ``frozen`` check holds, and its LEF is byte for byte release 1.0's. 44 cells were added by the
+patch (five flops, three clock buffers, 36 gates) and 12 by hold repair, and 19 that drove nothing afterwards
+were removed. Scan chain 16 has 551 flops instead of 546, the five new flops sitting in the ring_clk and
+core_clk parts of it, so a full scan load takes 551 shift cycles (22.0 us at 25 MHz). The SDC of each mode
+sets the same budgets, but its port delays now stand against other reference registers,
+``energy[9]`` for core_clk and ``u_config.u_transfer.holding[7]`` for ring_clk (release 1.0:
+``u_adder_tree.strip_max[0][7]`` and ``u_config.u_node.address[10]``), since the constraints take the register
+nearest the mean clock arrival and the new flops moved that mean. The strip's views are release 1.0's, byte
+for byte.
+
+The ECO'd top's sign-off in signoff7 (release 1.0's figure in brackets): setup +0.183 ns (+0.682) at the slow
+corner in the functional mode; hold +0.210 / +0.116 / +0.061 ns (+0.382 / +0.192 / +0.089) at slow, typical
+and fast in both modes; scan shift setup +14.32 ns (+14.33); clock latency 2.33 ns and skew 0.277 ns
+(2.32 and 0.175) at the slow corner; power 102.24 mW (102.23) over the workload window; static drop 0.257%
+(VDD) and 0.244% (VSS), as before; DRC 0 markers (590 rules) and LVS clean. Flat timing across both levels
+gave setup +0.183 ns and hold +0.048 ns (func, fast) and +0.046 ns (shift, fast).
 
 Outline and placement
 ---------------------
@@ -309,8 +324,8 @@ What was not checked
 --------------------
 
 - The release run's DRC ran the sign-off command's 590-rule deck: under the release bars it leaves out the
-  kit's extra rules for a design of over 10,000 cells. The full 862 rules ran in signoff5 on the same GDS
-  files (SHA-256 equal), with 0 markers at both levels.
+  kit's extra rules for a design of over 10,000 cells. The full 862 rules ran in signoff5 on release 1.0's GDS
+  files (SHA-256 equal to signoff6's), with 0 markers at both levels; they have not run on the ECO'd top.
 - No level was extracted at an RC corner. The sign-off's slow and fast corners scale the capacitance of its
   one nominal extraction by 1.12 and 0.88 and keep its resistance, and the SPEF handed over is nominal (see
   Wire RC at the corners).
@@ -319,12 +334,12 @@ What was not checked
   2.32 ns and a skew of 0.175 ns at the top's registers (slow).
 - The top is timed by the strips' Liberty views, so paths that cross into a strip are estimates. Flat timing
   on signoff6's netlists and parasitics gave setup +0.682 ns and hold +0.046 ns (shift, fast), 40 ps below
-  the top's own hold figure.
+  the top's own hold figure; on signoff7's, with the ECO'd top, setup +0.183 ns and the same hold.
 - The IR drop assumes that the chip feeds all strap ends of each net at the nominal supply. Dynamic drop and
   the current density of the chip's joins were not analysed.
 - Power is taken over one testbench workload at the typical corner, and the top adds the strips' power from
   the strip's own run, so it is an estimate for other workloads.
 - The top's LEF was checked for its pins, their edges and their access from outside (``check-views-lef``),
   not for every obstruction against the routing rule above.
-- The worst hold is +0.089 ns at the top and +0.087 ns in the strip (signoff6, fast corner, both modes), and
-  +0.046 ns in flat timing.
+- The worst hold is +0.061 ns at the ECO'd top (signoff7; release 1.0's top +0.089 ns in signoff6) and
+  +0.087 ns in the strip, at the fast corner in both modes, and +0.046 ns in flat timing.
