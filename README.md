@@ -7,137 +7,136 @@ strips and the tower, and sends one 96-bit trigger word per crossing as three 32
 120 MHz. The design has two hardened levels: the strip partition `tpg_strip` (four channels, 13 shared
 multipliers, two coefficient banks of two 512x32 SRAMs each), placed four times, and the top `tpg_top`.
 
-![Routed top level (top_route7, rebuilt byte for byte by signoff6; picture of signoff4's build of it): four strips over the band of top logic, the sample bus entering from the bottom edge under each strip and the trigger bus at the right end](runs/pictures/tpg_top_signoff4.jpg)
+![Routed top of release 1.1 (ECO 1 on top_route7; picture of the eco1 build, whose GDS signoff7 rebuilt byte for byte): four strips over the band of top logic, the sample bus entering from the bottom edge under each strip and the trigger bus at the right end](runs/pictures/tpg_top_eco1_eco1.jpg)
 
-**Release 1.0 is commit 912c0cd.** One `make signoff RELEASE=1` from a clean clone of it (run signoff6,
-`runs/signoff6.rst`, 18:46 to 00:14, 5 h 28 min) gave **SIGNOFF PASS** for the strip and for the top under
-the sign-off command's release bars, with `signoff/pending` empty, every own check passing and the hand-off
-views built and checked; `make signoff` exited 0 through its own verdict check. Rebuild it with
-`make signoff RELEASE_SET=1.0` from a clean clone of that commit or of any later one.
+**Release 1.1 is commit c942775.** One `make signoff RELEASE=1` from a clean clone of it (run signoff7,
+`runs/signoff7.rst`, 11:27 to 16:27, 5 h 0 min) gave **SIGNOFF PASS** for the strip `tpg_strip` and for the
+ECO'd top `tpg_top_eco1` under the sign-off command's release bars, with `frozen`, `equiv` and `lock` among
+the passed checks, every own check passing and the hand-off views built and checked; `make signoff` exited 0
+through its own verdict check. Release 1.1 is release 1.0 with ECO 1, which adds `MONITOR` (bit 8 of
+`SPIKE_FRACTION`: spikes flagged, their energy kept) to the routed top as a functional ECO. The strip is
+unchanged. The ECO's RTL, model and testbench are patches in `eco/eco1/` on a copy of the frozen sources,
+the ECO stage edits release 1.0's routed top after checking that it rebuilt byte for byte, and the ECO'd top
+signs off as the level `tpg_top_eco1` (plan in `doc/eco1.rst`, record in `runs/eco1.rst`).
 
-**Release 1.1 is in preparation and not signed off.** It is release 1.0 with ECO 1, which adds `MONITOR`
-(bit 8 of `SPIKE_FRACTION`: spikes flagged, their energy kept) to the routed top as a functional ECO. The
-strip is unchanged. The ECO's RTL, model and testbench are patches in `eco/eco1/` on a copy of the frozen
-sources, the ECO stage edits release 1.0's routed top after checking that it rebuilt byte for byte, and the
-ECO'd top signs off as the level `tpg_top_eco1` (plan in `doc/eco1.rst`, record in `runs/eco1.rst`).
-`make signoff` now builds and signs off release 1.1; its release run is still to come, so the table below
-is release 1.0's. A trial sign-off of the ECO'd top under the release bars on a clean clone of 1dd1cb9 (run
-eco1_signoff1, the strip standing on signoff6's run of the same GDS) passed 30 checks, `frozen` and `equiv`
-among them, and failed only `record`, since the recorded figures were committed after that clone
-(`runs/eco1.rst`).
+**Release 1.0 is commit 912c0cd** (run signoff6, `runs/signoff6.rst`, 5 h 28 min, SIGNOFF PASS at both
+levels under the release bars). Rebuild and sign it off with `make signoff RELEASE_SET=1.0` from a clean
+clone of that commit or of any later one.
 
 ## Targets and results
 
-Every figure comes from signoff6 (`runs/signoff6.rst`) unless a row says otherwise: one `make signoff
-RELEASE=1` from a clean clone of commit 912c0cd, with `build/` empty. It rebuilt both levels from the frozen
-RTL (commit 6cc52fb, see the specification, RTL freeze) with the flow of commit 47590c8, byte for byte equal
-to strip_route6 and top_route7, and ran the sign-off of both levels at 8 jobs and then the project's own
-checks. Everything is the sign-off command's figure unless a row names one of the project's own checks.
+Every figure comes from signoff7 (`runs/signoff7.rst`) unless a row says otherwise: one `make signoff
+RELEASE=1` from a clean clone of commit c942775, with `build/` empty. It rebuilt both levels of release 1.0
+byte for byte (the strip and top_route7, SHA-256 equal to signoff6's), ran ECO 1 on that top, byte for byte
+equal to the eco1 build, then the sign-off of the strip and of the ECO'd top at 8 jobs and the project's own
+checks. Everything is the sign-off command's figure unless a row names one of the project's own checks;
+"top" is the ECO'd top, and release 1.0's top figure stands beside it where it differs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, slack >= 0 | strip +0.913 ns; top +0.682 ns (typ +1.336 / +2.239, fast +1.558 / +2.861 ns) | signoff6 |
-| Hold at slow, typical and fast, func and shift, 50 ps | slack >= 0 | strip func +0.272 / +0.167 / +0.087 ns, shift +0.336 / +0.181 / +0.087 ns; top func +0.382 / +0.192 / +0.089 ns, shift +0.382 / +0.192 / +0.089 ns (slow / typ / fast) | signoff6 |
-| Scan shift, 25 MHz | slack >= 0 | strip setup +13.65 ns; top setup +14.33 ns | signoff6 |
-| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +0.682 ns (func, slow); hold +0.048 ns (func, fast), +0.046 ns (shift, fast) | own check in signoff6 |
-| Throughput | 3 cycles a word | 3.0 | signoff6 bench |
-| Latency, sample port to last beat | at most 15 cycles | 14 | signoff6 bench |
-| Strip size, N_MUL in 11 to 16 | about 17,000 cells | 16,656 logic cells at N_MUL = 13 | signoff6 |
-| Top's own size | about 10,000 cells (first estimate; the specification's Top floorplan gives the reason for the larger size) | 14,017 logic cells | signoff6 |
+| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, slack >= 0 | strip +0.913 ns; top +0.183 ns (release 1.0 +0.682) (typ +1.336 / +2.239, fast +1.558 / +2.861 ns) | signoff7 |
+| Hold at slow, typical and fast, func and shift, 50 ps | slack >= 0 | strip func +0.272 / +0.167 / +0.087 ns, shift +0.336 / +0.181 / +0.087 ns; top func +0.210 / +0.116 / +0.061 ns, shift +0.210 / +0.116 / +0.061 ns (slow / typ / fast; release 1.0 +0.382 / +0.192 / +0.089 in both) | signoff7 |
+| Scan shift, 25 MHz | slack >= 0 | strip setup +13.65 ns; top setup +14.32 ns | signoff7 |
+| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +0.183 ns (func, slow); hold +0.048 ns (func, fast), +0.046 ns (shift, fast) | own check in signoff7 |
+| Throughput | 3 cycles a word | 3.0 | signoff7 bench |
+| Latency, sample port to last beat | at most 15 cycles | 14 | signoff7 bench |
+| Strip size, N_MUL in 11 to 16 | about 17,000 cells | 16,656 logic cells at N_MUL = 13 | signoff7 |
+| Top's own size | about 10,000 cells (first estimate; the specification's Top floorplan gives the reason for the larger size) | 14,072 logic cells in the patched copy's synthesis (release 1.0 14,017) | signoff7 |
+| Size of ECO 1 | `frozen` and the goals of `signoff/tpg_top_eco1.toml` | 56 cells added (at most 80), 19 removed (at most 30), 0 moved, 0 resized, 167 nets rerouted (at most 250); ports, pins, pin order, outline, placement and clock tree of release 1.0 kept | signoff7 |
+| Equivalence of the ECO'd netlist | every point proved | 1,097 of 1,097 registers, 34 of 34 outputs, 256 of 256 macro inputs against the patched copy's synthesis, nothing undecided | signoff7 |
 | Starting utilization of the strip | 53% | 52.97% of the fixed outline (53.4% of the inset core) | floorplan of strip_route6 |
-| Channels between strips | at most 40 um | 11.04 um | floorplan check in signoff6 |
-| Outline | 2.5:1, fixed at RTL freeze | strip 928.32 x 1,122.66 um; top 3,870.72 x 1,546.02 um (locked goal `outline_aspect` 2.5037, inside 2.49 to 2.51); every GDS layer inside it | goals and views check in signoff6 |
-| Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.024% (VDD), 0.026% (VSS); top 0.257% (VDD), 0.244% (VSS), fed at both ends of its 39 VSS and 38 VDD TopMetal2 straps, strips at their own run's 22.87 mW; strip plus top 0.280% (VDD), 0.270% (VSS) | signoff6; own check in signoff6 |
-| Grid current density | DC limits of the technology LEF | worst top Metal1 at 28.0% of its limit, strip Metal1 13.7% | own check in signoff6 |
-| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide, over 50 um | no line over 5 um (straps 4.8 um) | own check in signoff6 |
-| DRC and LVS | clean, no waiver | strip and top 0 markers under the release deck (590 rules; the kit's extra rules, 862 in all, gave 0 markers on the same GDS in signoff5); LVS clean at both levels (top: 127,680 instances, 18,381 nets, 289 ports) | signoff6; signoff5 |
-| Power, workload window, typical | none | strip 22.87 mW (7.75 mW SRAMs); top with four strips 102.23 mW | signoff6 |
-| Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | routing check passes at both levels | signoff6 |
-| Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 546 and 546 at the top; every chain shifts | scan reports of strip_route6 and top_route7; own check in signoff6 |
-| Coverage of the RTL | 90% of lines and branches | strip 100% and 99.3%; top 100% and 99.6% | signoff6 |
-| Mutants | 26 of 30 and 14 of 20 | strip 27 and 19; top 28 and 19; CI draws strip 27 and 19, top 28 and 19 | signoff6; ci_mutants |
+| Channels between strips | at most 40 um | 11.04 um | floorplan check in signoff7 |
+| Outline | 2.5:1, fixed at RTL freeze | strip 928.32 x 1,122.66 um; top 3,870.72 x 1,546.02 um (locked goal `outline_aspect` 2.5037, inside 2.49 to 2.51); every GDS layer inside it | goals and views check in signoff7 |
+| Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.024% (VDD), 0.026% (VSS); top 0.257% (VDD), 0.244% (VSS), fed at both ends of its 39 VSS and 38 VDD TopMetal2 straps, strips at their own run's 22.87 mW; strip plus top 0.280% (VDD), 0.270% (VSS) | signoff7; own check in signoff7 |
+| Grid current density | DC limits of the technology LEF | worst top Metal1 at 28.1% of its limit, strip Metal1 13.7% | own check in signoff7 |
+| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide, over 50 um | no line over 5 um (straps 4.8 um) | own check in signoff7 |
+| DRC and LVS | clean, no waiver | strip and top 0 markers under the release deck (590 rules; the kit's extra rules, 862 in all, gave 0 markers on release 1.0's GDS in signoff5 and were not run on the ECO'd top); LVS clean at both levels (top: 127,681 instances, 18,418 nets, 289 ports) | signoff7; signoff5 |
+| Power, workload window, typical | none | strip 22.87 mW (7.75 mW SRAMs); top with four strips 102.24 mW | signoff7 |
+| Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | routing check passes at both levels | signoff7 |
+| Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 551 and 546 at the top (release 1.0 546 and 546); every chain shifts | scan reports of strip_route6 and eco1; own check in signoff7 |
+| Coverage of the RTL | 90% of lines and branches | strip 100% and 99.3%; top (patched copy) 100% and 99.6% | signoff7 |
+| Mutants | 26 of 30 and 14 of 20 | strip 27 and 19; top (patched copy) 28 and 19; CI draws strip 27 and 19, top 28 and 19 | signoff7; ci_mutants |
 
 ## Status
 
 What is closed:
 
+- Release 1.1 (commit c942775, run signoff7): SIGNOFF PASS for `tpg_strip` and `tpg_top_eco1` under the
+  release bars, `lock`, `frozen` and `equiv` among the passed checks, nothing pending, every own check
+  passing, the hand-off views of release 1.1 built and checked (`runs/signoff7.rst`, manifest copy
+  `runs/signoff7_manifest.tsv`).
 - Release 1.0 (commit 912c0cd, run signoff6): SIGNOFF PASS at both levels under the release bars, nothing
-  pending, every own check passing, the hand-off views built and checked (`runs/signoff6.rst`).
+  pending, every own check passing, the hand-off views built and checked (`runs/signoff6.rst`). Its inputs
+  are locked, and signoff7 rebuilt its strip and top byte for byte as ECO 1's start.
 - Specification, interface, design review and integration notes (`doc/`), with the review's cases each covered
-  by a test or a run.
+  by a test or a run; `MONITOR` in the specification and the interface, ECO 1's plan (`doc/eco1.rst`) and its
+  review (`doc/design_review.rst`, section ECO 1, rows E1 to E5 and ER1 to ER6).
 - RTL of every unit at full size (16 SRAMs, `N_MUL` = 13), frozen at 6cc52fb, with both outlines fixed and
   derived in the specification and held by the locked limits as goals. The reference model and the
-  self-checking testbench pass all ten bench runs, with every trigger word compared cycle by cycle.
+  self-checking testbench pass all ten bench runs of release 1.0, with every trigger word compared cycle by
+  cycle, and all twelve runs on ECO 1's patched copy.
 - Constraints by mode, the technology set-up without the withdrawn 512x64 SRAM (the build fails on any
   instance of it), and the flow from synthesis to GDS at both levels, with scan, clock trees, routing, ECO and
   both levels' hand-off views. Both levels route with no overflow and no router marker.
+- ECO 1: the RTL, model and testbench patches in `eco/eco1/`, and the ECO stage on the rebuilt routed top of
+  release 1.0, which first checks the start's hashes against signoff6's (and stops on a changed start:
+  `make eco1-start-fault`). The patch adds 44 cells (5 flops, 3 clock buffers, 20 monitor gates at the
+  crystals' zeroing, 16 gates of the ring node's cones), removes 19 that it left unused and moves none; hold
+  repair adds 12 buffers (`runs/eco1.rst`). In signoff7 `frozen` measured 56 cells added, 19 removed, 0 moved
+  or resized and 167 nets rerouted, and `equiv` proved 1,097 of 1,097 registers, 34 outputs and 256 macro
+  inputs against the patched copy's synthesis.
 - The project's own checks in the same run, on its netlists, parasitics and grid analysis: the scan shift
-  through all 22 chains, the four-state reset check, flat timing in both modes at the slow and fast corners,
-  the clock trees of both levels at every corner, the grid's drop and current density, TopMetal2 spacing, the
-  macro-pin resets, the floorplan targets and the views' checks all pass.
-- `make views` writes the hand-off set of both levels into `build/views` with a manifest, and checks it. The
-  parasitics are one nominal extraction a level, `LEVEL.nominal.spef`; the sign-off times its slow and fast
-  corners on that extraction with the wire capacitance scaled by 1.12 and 0.88 (`runs/rc_corners.rst`).
-- ECO 1 (release 1.1 in preparation): `MONITOR` in the specification and the interface, the change's plan
-  (`doc/eco1.rst`) and its review (`doc/design_review.rst`, section ECO 1), the RTL, model and testbench patches
-  in `eco/eco1/`, and the ECO stage on the rebuilt routed top of release 1.0, which first checks the start's
-  hashes against signoff6's (and stops on a changed start: `make eco1-start-fault`). The patch adds 44 cells
-  (5 flops, 3 clock buffers, 20 monitor gates at the crystals' zeroing, 16 gates of the ring node's cones),
-  removes 19 that it left unused and moves none (`runs/eco1.rst`).
-- On the ECO'd top, the sign-off's `equiv` proves 1,097 of 1,097 registers, 34 outputs and 256 macro inputs
-  against the patched copy's synthesis, and `frozen` passes (56 cells added with the repair buffers, 19
-  removed, 0 moved or resized, 167 nets rerouted) (runs eco1_try3 and eco1_signoff1). In eco1_signoff1 every
-  check but `record` passed under the release bars: setup +0.183 ns (slow, func; release 1.0 +0.682), hold
-  +0.061 ns (fast, both modes; release 1.0 +0.089), power 102.24 mW, drop 0.257% (VDD) and 0.244% (VSS), DRC
-  0 markers (590 rules), LVS clean, gate simulation of all 12 runs on both netlists. The 18 recorded figures
-  of the level were then written by the sign-off's `--record` (run eco1_record). Every own check passed on
-  that layout: scan shift through 22 chains, reset-X, flat timing (setup +0.183 ns, hold +0.046 ns in shift at
-  the fast corner, as in release 1.0), clock trees, drop 0.280% / 0.270% of both levels, current density,
-  TopMetal2 spacing, macro-pin resets, floorplan and views. On the patched copy the bench passes all 12
-  runs, coverage is 100% of lines and 99.6% of branches, and the mutant draws catch 28 of 30 and 19 of 20.
-  The own scan shift, reset-X and floorplan checks pass on the ECO'd top's own netlist (chain 16 now 551 flops).
+  through all 22 chains (chain 16 now 551 flops), the four-state reset check, flat timing in both modes at the
+  slow and fast corners, the clock trees of both levels at every corner, the grid's drop and current density,
+  TopMetal2 spacing, the macro-pin resets, the floorplan targets and the views' checks all pass.
+- `make views` writes the hand-off set of release 1.1 (the strip of release 1.0 and the ECO'd top) into
+  `build/views` with a manifest, and checks it. The parasitics are one nominal extraction a level,
+  `LEVEL.nominal.spef`; the sign-off times its slow and fast corners on that extraction with the wire
+  capacitance scaled by 1.12 and 0.88 (`runs/rc_corners.rst`).
 - CI runs the strip's and the ECO'd top's bench, coverage and mutant draws side by side, the lock check of
   every configuration, the strip's flow gate with its equivalence proof, and the early sign-off of the placed
   strip and top and of the ECO'd top's synthesized netlist: `ci: 7 passed, 0 failed` in 15 minutes on a clean
-  clone of 20ce83f with an empty HOME (ECO'd top's function step 763 s, the strip's 488 s, side by side), and
-  in 16 minutes on one of 34aa6f1 beside a running sign-off. Later commits change this README alone.
+  clone of 20ce83f with an empty HOME (ECO'd top's function step 763 s, the strip's 488 s, side by side).
+  Later commits change documents and run records alone.
 
-What is open (release 1.1, and weaknesses of releases 1.0 and 1.1; see `runs/`):
+What is open (weaknesses of releases 1.0 and 1.1; see `runs/`):
 
-- Release 1.1 is not signed off: its release run, one `make signoff RELEASE=1` from a clean clone, is still
-  to come. Until then the hand-off set that has passed is release 1.0's.
 - The ECO'd top keeps less setup slack than release 1.0 (+0.183 against +0.682 ns): each crystal's monitor
   gate adds about a gate delay after its compare, and every start cell was held as it was. Its worst hold,
   +0.061 ns, is a start scan hop into `spike_fraction[7]`, whose gated clock now also drives the monitor
-  flop's clock buffer.
-- The ECO'd top's RTL check, like release 1.0's, rests 208 of its 3,577 compare points on random cycles;
-  `equiv` proves every register of the ECO'd netlist against the patched copy's synthesis.
+  flop's clock buffer. The top's clock skew in the sign-off rose from 0.175 to 0.277 ns (slow), the new clock
+  buffers having the worst clock slew of the tree.
+- The RTL check is not a full proof: 7 of the strip's 5,974 and 208 of the ECO'd top's 3,577 compare points
+  rest on 20,000 random cycles (release 1.0's top: 208 of 3,562). `equiv` proves every register of the
+  ECO'd netlist against the patched copy's synthesis.
 - The patched bench's twelve runs take 45 to 47 s together, over the 40 s that the sign-off advises; a core
-  reset's clearing of the `MONITOR` copy is not visible at the ports (`runs/eco1.rst`).
+  reset's clearing of the `MONITOR` copy is not visible at the ports; no mutant of the draws fell in ECO 1's
+  logic, which is held by the written faults instead (`runs/eco1.rst`).
 - The hand-off step's comment in the locked `flow/handoff.tcl` still says that the nominal SPEF serves all
   three corners; the manifest, the integration notes and `runs/rc_corners.rst` give the sign-off's scaling.
-
-- The worst hold in flat timing, +0.046 ns (shift, fast), lies 40 ps below either level's own figure, on a
-  strip's crossing from the configuration transfer's `acknowledge` register to its synchronizer, which shift
-  mode times in one clock.
+- The worst hold in flat timing, +0.046 ns (shift, fast), lies below either level's own figure, on a strip's
+  crossing from the configuration transfer's `acknowledge` register to its synchronizer, which shift mode
+  times in one clock.
 - The SPEF handed over, `LEVEL.nominal.spef`, is the router's one extraction of each level at nominal RC,
   with the kit's pattern rules, the only extraction rules that the layout and the sign-off use. The sign-off
   extracts each level once with the same rules and times each corner on a file of its own made from that
   extraction, with the wire capacitance scaled by 1.12 at slow and 0.88 at fast and the resistance left as
-  it is (140.1, 125.1 and 110.1 pF on the strip in signoff6). Corner RC is thus a fixed 12% on capacitance
-  rather than an extraction at each corner, and the strips' timing views carry nominal wires at every corner.
-  The kit's min, nom and max rules, made with open-source tools, give 0.33 to 0.42 fF per micron of routed
-  wire on the strip, against 0.148 fF from the pattern rules and 0.126 to 0.160 fF in the sign-off's corner
-  files (`make rcx-probe` on strip_route6, run record rc_corners). Neither the layout nor the sign-off uses
-  them, and calibrated corner RC is left to the chip's own extraction.
-- The RTL check is not a full proof: 7 of the strip's 5,974 and 208 of the top's 3,562 compare points rest on
-  20,000 random cycles (sign-off notes of signoff6).
+  it is (140.1, 125.1 and 110.1 pF on the strip). Corner RC is thus a fixed 12% on capacitance rather than an
+  extraction at each corner, and the strips' timing views carry nominal wires at every corner. The kit's
+  min, nom and max rules, made with open-source tools, give 0.33 to 0.42 fF per micron of routed wire on the
+  strip, against 0.148 fF from the pattern rules and 0.126 to 0.160 fF in the sign-off's corner files
+  (`make rcx-probe` on strip_route6, run record rc_corners). Neither the layout nor the sign-off uses them,
+  and calibrated corner RC is left to the chip's own extraction.
 - Survivors of the mutant draws that no port-level test can see are explained in `runs/mutants1.rst`,
   `runs/mutants2.rst` and `runs/ci_mutants.rst`.
 - Under the release bars the sign-off's DRC runs its 590-rule deck and leaves out the kit's extra rules, since
-  the design has over 10,000 cells; all 862 rules gave 0 markers on the same GDS files in signoff5.
-- The sign-off of the top takes about 3 h 35 min, most of it in the command's own process on one core, so a
-  whole `make signoff` takes over five hours.
+  the design has over 10,000 cells; all 862 rules gave 0 markers on release 1.0's GDS in signoff5, and they
+  have not run on the ECO'd top's GDS.
+- The release run came near the machine's memory: used memory, sampled each minute, peaked at 43 of 47 GB
+  during the ECO'd top's sign-off (signoff7).
+- The sign-off of the top takes about three hours (2 h 58 min in signoff7, 3 h 41 min in the trial
+  eco1_signoff1), most of it in the command's own process on one core, after the strip's (1 h 48 min, its
+  RTL check on one core), so a whole `make signoff` takes about five hours.
 
 ## Building and handing off
 
@@ -169,7 +168,7 @@ clocking, constraining and testing the block are in `doc/integration.rst`.
 | `flow/` | technology set-up and one Tcl script per layout stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks, the pin-table generator and the clock-arrival report (`make clock-arrival`) |
-| `signoff/` | sign-off configurations, the specification's locked limits, and `pending` (empty at release 1.0) |
+| `signoff/` | sign-off configurations, the specification's locked limits, and `pending` (empty at releases 1.0 and 1.1) |
 | `designs/` | the design descriptions that the sign-off reads |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | inputs written for the project's own checks |
