@@ -211,6 +211,7 @@ include ci.mk
 include scripts/checks.mk
 include scripts/views.mk
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 
 # Sign-off: every level rebuilt to GDS, ECO 1 on the top for release 1.1, and the hand-off views written, the
 # sign-off of the strip and then of the release's top, each a whole run, then the project's own checks on the
