@@ -125,7 +125,8 @@ register's value, zero-extended, and sets ``taken``. An address that the node do
 and ``busy`` = 0, changes nothing, and reads as 0.
 
 After a ring reset the master forwards nothing until ``ring_in`` has been 0 for 96 consecutive ring cycles. A
-frame that starts earlier is dropped whole, and the master's idle count starts again after it. In normal
+frame that starts earlier is dropped whole: the master ignores the 85 ring cycles from its start bit, whatever
+they hold, and counts idle cycles again from the next one. In normal
 operation one frame every 86 ring cycles, back to back, is accepted by every node, because a transfer to the
 core side ends in at most 8 ring cycles.
 
@@ -226,9 +227,11 @@ A core reset alone clears the core copies (pedestals, thresholds, the spike frac
 and sets a flag in each node's core side. The flag crosses to the ring side through a synchronizer. The ring
 side then sets CORE_RESET_SEEN and RELOAD_BUSY, waits for any open transfer to end, and sends its shadow
 registers to the core side one by one, in address order, ``SPIKE_FRACTION`` with its bit 8. RELOAD_BUSY falls
-when the last one has been acknowledged. The first transfer of a reload clears the flag, so a core reset that comes during a reload starts another one after it.
-A reload completes within 120 ring cycles after the core reset ends. While it runs, the words use the core copies
-as far as they have been sent.
+when the last one has been acknowledged. The node starts its reload, and sets both bits, within 4 ring cycles of
+the assertion of ``core_rst_n``, even while the reset is still held, or else when the reload under way ends. The
+first transfer of a reload clears the flag, so a core reset that comes during a reload starts another one after
+it. A reload completes within 120 ring cycles after the core reset ends, or within 150 when that reset came
+during another reload. While it runs, the words use the core copies as far as they have been sent.
 
 Resets
 ------
@@ -272,10 +275,11 @@ Reset             Minimum low time                        First access after the
                   running                                 cycles after the rising edge is accepted
 ================  ======================================  ===============================================
 
-Cycle 0 is the cycle that begins with the first ``core_clk`` edge at which ``core_rst_n`` is high. The three
-ring cycles let the core side finish a transfer that the ring reset cut, so that a new transfer after the reset
-cannot meet the old acknowledge. Both resets together need both lengths. A synchronizer that resolves late can
-move the first accepted cycle by one.
+Cycle 0 is the cycle that begins with the first ``core_clk`` edge at which ``core_rst_n`` is high. Ring cycle 0
+is likewise the one that begins with the first ``ring_clk`` edge at which ``ring_rst_n`` is high, and a start bit
+in ring cycle 96 or later is accepted. The three ring cycles let the core side finish a transfer that the ring
+reset cut, so that a new transfer after the reset cannot meet the old acknowledge. Both resets together need both
+lengths. A synchronizer that resolves late can move the first accepted cycle by one.
 
 Where requests meet
 -------------------
@@ -296,9 +300,11 @@ read of a register during its transfer         returns the new (shadow) value
 two writes to one register, one after another  applied in frame order
 both resets together                           everything that either reset clears is cleared; after the release
                                                every node reloads (its reset values) and sets CORE_RESET_SEEN
+write of 1 to CORE_RESET_SEEN in the ring      the start wins, and the bit stays set
+cycle in which a reload starts
 core reset during an open transfer             the transfer completes after the reset (Core reset alone)
 ring reset during an open transfer             the transfer completes whole or not at all
-frame in the first 96 ring cycles after a      dropped whole, and the idle count starts again
+frame in the first 96 ring cycles after a      dropped whole (Configuration ring)
 ring reset
 strobe or ``bcr`` during a core reset          ignored
 =============================================  ================================================================
