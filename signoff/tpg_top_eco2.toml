@@ -10,15 +10,17 @@ def = "build/eco2/tpg_top/final.def"
 gds = "build/eco2/tpg_top/final.gds"
 
 # The ECO changes the routed top of release 1.1 and nothing else of it. Excepted are the two flops that
-# delay the framer's bcr acceptance (the clock tree gains their sinks) and the start cells of the raw
-# core reset's path to the strips, which drive nothing once the strips take the synchronized reset (the run
-# record lists them).
+# delay the framer's bcr acceptance with the clock buffer beside their full leaf (the clock tree gains them),
+# and the inverters of the raw core reset's path to the strips, which drive nothing once
+# the strips take the synchronized reset.
 [frozen]
 start = "build/eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # new flops
-    "u_framer.ready[1]$_DFF_PN0_", "u_framer.ready[2]$_DFF_PN0_"
+    # new flops and their clock buffer
+    "u_framer.ready[1]$_DFF_PN0_", "u_framer.ready[2]$_DFF_PN0_", "eco2_clkbuf_*",
+    # removed start cells
+    "rebuffer5170", "rebuffer5171", "rebuffer5173", "rebuffer5174", "rebuffer6666", "rebuffer6667"
 ]
 reason = "ECO 2 adds the framer's two bcr delay flops and removes the buffers that carried the raw core reset to the strips"
 
@@ -127,11 +129,10 @@ reason = "lockup latches where a scan chain passes between core_clk and ring_clk
 # Clock-domain crossings
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-to = ["u_strip0.core_rst_n", "u_strip1.core_rst_n", "u_strip2.core_rst_n", "u_strip3.core_rst_n",
-      "u_strip0.ring_rst_n", "u_strip1.ring_rst_n", "u_strip2.ring_rst_n", "u_strip3.ring_rst_n"]
+from = ["ring_rst_n"]
+to = ["u_strip0.ring_rst_n", "u_strip1.ring_rst_n", "u_strip2.ring_rst_n", "u_strip3.ring_rst_n"]
 modes = ["func"]
-reason = "each strip takes the top's synchronized core reset and the raw ring reset and synchronizes both again itself, which the strip's own sign-off checks under the reset scheme"
+reason = "each strip synchronizes the raw ring reset itself, which the strip's own sign-off checks under the reset scheme; the strips' core reset pins take the top's synchronized core reset, a core_clk path"
 
 [[crossing]]
 scheme = "reset"
