@@ -8,23 +8,48 @@ RTL_FILES := rtl/tpg_pkg.sv $(filter-out rtl/tpg_pkg.sv,$(sort $(wildcard rtl/*.
 STRIP := build/tpg_strip
 TOP := build/tpg_top
 ECO1 := build/eco1
+ECO2 := build/eco2
+ECO2_STRIP := $(ECO2)/tpg_strip
+ECO2_TOP := $(ECO2)/tpg_top
+# the ECO'd strip's abstract and timing views, which the ECO'd top reads
+ECO2_STRIP_VIEWS := $(ECO2)/strip_views
+# The strip's abstract and timing views from release 1.0's strip, which the release 1.0 top reads
+VIEWS := build/views
 
-# The hand-off set: release 1.1 (the strip and the top after ECO 1) unless RELEASE_SET=1.0 names release
-# 1.0's strip and top, which still rebuild and sign off as released
-RELEASE_SET ?= 1.1
+# The hand-off set: release 1.2 (the strip and the top after ECO 2) unless RELEASE_SET names release 1.1 (the
+# strip of release 1.0 and the top after ECO 1) or 1.0, which still rebuild and sign off as released. Each
+# level's results, sign-off name and constraints, and the hand-off folder follow it.
+RELEASE_SET ?= 1.2
 ifeq ($(RELEASE_SET),1.0)
+STRIP_SIGNOFF := tpg_strip
+STRIP_FINAL := $(STRIP)
+STRIP_ABSTRACT := $(VIEWS)
 TOP_SIGNOFF := tpg_top
 TOP_FINAL := $(TOP)
+TOP_CONSTRAINTS := constraints
+HANDOFF := $(VIEWS)
 RELEASE_DESCRIPTION := 1.0: tpg_strip and tpg_top as frozen
 else ifeq ($(RELEASE_SET),1.1)
+STRIP_SIGNOFF := tpg_strip
+STRIP_FINAL := $(STRIP)
+STRIP_ABSTRACT := $(VIEWS)
 TOP_SIGNOFF := tpg_top_eco1
 TOP_FINAL := $(ECO1)
+TOP_CONSTRAINTS := constraints
+HANDOFF := $(VIEWS)
 RELEASE_DESCRIPTION := 1.1: tpg_strip of release 1.0 and tpg_top after ECO 1 (MONITOR)
+else ifeq ($(RELEASE_SET),1.2)
+STRIP_SIGNOFF := tpg_strip_eco2
+STRIP_FINAL := $(ECO2_STRIP)
+STRIP_ABSTRACT := $(ECO2_STRIP_VIEWS)
+TOP_SIGNOFF := tpg_top_eco2
+TOP_FINAL := $(ECO2_TOP)
+TOP_CONSTRAINTS := $(ECO2)/src/constraints
+HANDOFF := $(ECO2)/views
+RELEASE_DESCRIPTION := 1.2: tpg_strip and tpg_top after ECO 1 and ECO 2 (one core-reset release, transfers keep their acknowledge)
 else
-$(error RELEASE_SET is 1.0 or 1.1, not $(RELEASE_SET))
+$(error RELEASE_SET is 1.0, 1.1 or 1.2, not $(RELEASE_SET))
 endif
-# The hand-off folder: every view that chip integration takes, the strip's abstract and timing views among them
-VIEWS := build/views
 
 .PHONY: all tech synth-strip synth-top floorplan-strip place-strip floorplan-top place-top \
         cts-strip route-strip final-strip gds-strip cts-top route-top final-top gds-top \
@@ -213,8 +238,8 @@ include scripts/views.mk
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 
-# Sign-off: every level rebuilt to GDS, ECO 1 on the top for release 1.1, and the hand-off views written, the
-# sign-off of the strip and then of the release's top, each a whole run, then the project's own checks on the
+# Sign-off: every level rebuilt to GDS, the ECOs of the release on them, and the hand-off views written, the
+# sign-off of the release's strip and then of its top, each a whole run, then the project's own checks on the
 # release's layouts, the views' among them. OWN_CHECKS names the make targets of those checks; every one runs, and
 # the target fails unless both levels give SIGNOFF PASS and every own check passed. An OPEN verdict exits 0
 # from the command, so the verdict is read from each level's report.
@@ -229,23 +254,24 @@ layouts:
 	$(MAKE) gds-strip
 	$(MAKE) abstract-strip
 	$(MAKE) gds-top
-	$(if $(filter 1.1,$(RELEASE_SET)),$(MAKE) eco1-gds)
+	$(if $(filter 1.1 1.2,$(RELEASE_SET)),$(MAKE) eco1-gds)
+	$(if $(filter 1.2,$(RELEASE_SET)),$(MAKE) eco2-strip eco2-strip-views eco2-gds)
 
 # The sign-off runs stand on a line of their own, without $(MAKE), so that make -n prints them and runs
 # nothing.
 signoff: layouts view-files
 	@mkdir -p build/signoff; rm -f build/signoff/failed.txt; \
-	signoff run signoff/tpg_strip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tpg_strip; \
+	signoff run signoff/$(STRIP_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(STRIP_SIGNOFF); \
 	signoff run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF)
 	@$(call signoff_verdicts,build/signoff,build/signoff/failed.txt)
 	@for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || echo $$check >> build/signoff/failed.txt; \
 	done
 	@if [ -s build/signoff/failed.txt ]; then echo "signoff: not signed off: $$(tr '\n' ' ' < build/signoff/failed.txt)"; exit 1; fi; \
-	echo "signoff: release $(RELEASE_SET), tpg_strip and $(TOP_SIGNOFF) SIGNOFF PASS, every own check passed"
+	echo "signoff: release $(RELEASE_SET), $(STRIP_SIGNOFF) and $(TOP_SIGNOFF) SIGNOFF PASS, every own check passed"
 
 # $(call signoff_verdicts,FOLDER,LIST): appends each level whose report is missing or not PASS to LIST
-signoff_verdicts = for level in tpg_strip $(TOP_SIGNOFF); do \
+signoff_verdicts = for level in $(STRIP_SIGNOFF) $(TOP_SIGNOFF); do \
 	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1)/$$level/report.json 2>/dev/null || echo "no report"); \
 	    [ "$$verdict" = PASS ] || echo "$$level ($$verdict)" >> $(2); \
 	done
@@ -254,8 +280,8 @@ signoff_verdicts = for level in tpg_strip $(TOP_SIGNOFF); do \
 RUN ?= latest
 .PHONY: pictures
 pictures:
-	env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl DEF=$(STRIP)/final.def IMAGE=runs/pictures/tpg_strip_$(RUN).jpg \
-	    openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(STRIP)/logs/picture.log 2>&1
+	env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl DEF=$(STRIP_FINAL)/final.def IMAGE=runs/pictures/$(STRIP_SIGNOFF)_$(RUN).jpg \
+	    openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(STRIP_FINAL)/logs/picture.log 2>&1
 	env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl DEF=$(TOP_FINAL)/final.def IMAGE=runs/pictures/$(TOP_SIGNOFF)_$(RUN).jpg \
-	    EXTRA_LEF=$(VIEWS)/tpg_strip.lef openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(TOP_FINAL)/logs/picture.log 2>&1
-	ls -l runs/pictures/tpg_strip_$(RUN).jpg runs/pictures/$(TOP_SIGNOFF)_$(RUN).jpg
+	    EXTRA_LEF=$(STRIP_ABSTRACT)/tpg_strip.lef openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(TOP_FINAL)/logs/picture.log 2>&1
+	ls -l runs/pictures/$(STRIP_SIGNOFF)_$(RUN).jpg runs/pictures/$(TOP_SIGNOFF)_$(RUN).jpg

@@ -4,9 +4,9 @@ include tools/checks_tools.mk
 
 CHECK_STAGE ?= final
 CHECKS := build/checks/$(CHECK_STAGE)
-CHECK_STRIP := build/tpg_strip
+CHECK_STRIP := $(STRIP_FINAL)
 CHECK_TOP := $(TOP_FINAL)
-STRIP_VIEWS := build/views
+STRIP_VIEWS := $(STRIP_ABSTRACT)
 CHECK_TECH := $(abspath build/tech)
 # the trees exist from the clock tree stage on
 CHECK_CLOCK_TREE ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(CHECK_STAGE)),0,1)
@@ -30,8 +30,10 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 # with one RC for both corners once routed, estimated from placement before, and whose grid analysis
 # takes the timer's default activity
 CHECK_VIEWS ?= $(if $(filter final,$(CHECK_STAGE)),signoff,own)
-# the sign-off's folder of a level: the release's top signs off as $(TOP_SIGNOFF)
-signoff_dir = build/signoff/$(if $(filter tpg_top,$(1)),$(TOP_SIGNOFF),$(1))
+# the sign-off's folder of a level: the release's strip and top sign off as $(STRIP_SIGNOFF) and $(TOP_SIGNOFF)
+signoff_dir = build/signoff/$(if $(filter tpg_top,$(1)),$(TOP_SIGNOFF),$(STRIP_SIGNOFF))
+# each level's constraints: the top's are the patched copy's in release 1.2
+level_constraints = $(if $(filter tpg_top,$(1)),$(TOP_CONSTRAINTS),constraints)
 ifeq ($(CHECK_VIEWS),signoff)
 timing_netlist = $(call signoff_dir,$(1))/layout/final.v
 timing_spef = $(call signoff_dir,$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
@@ -114,7 +116,7 @@ $(FLAT_RUNS): flat-timing-%: $(call timing_netlist,tpg_top) $(call timing_netlis
 	mkdir -p $(CHECKS)/flat_timing
 	env TOP_NETLIST=$(call timing_netlist,tpg_top) STRIP_NETLIST=$(call timing_netlist,tpg_strip) \
 	    TOP_SPEF=$(call timing_spef,tpg_top,$(corner)) STRIP_SPEF=$(call timing_spef,tpg_strip,$(corner)) \
-	    LIBERTY="$(call corner_libs,$(call upper,$(corner)))" SDC=constraints/tpg_top.$(mode).sdc MODE=$(mode) \
+	    LIBERTY="$(call corner_libs,$(call upper,$(corner)))" SDC=$(TOP_CONSTRAINTS)/tpg_top.$(mode).sdc MODE=$(mode) \
 	    CORNER=$(corner) REPORT=$(run).txt CLOCK_TREE=$(CHECK_CLOCK_TREE) \
 	    sta -threads 4 -no_splash -exit scripts/flat_timing.tcl > $(run).log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(run).log || tail -5 $(run).log; exit $$status
@@ -132,7 +134,7 @@ $(CLOCK_RUNS): clock-tree-%: $(call timing_netlist,tpg_top) $(call timing_netlis
 	mkdir -p $(CHECKS)/clock_trees
 	env NETLIST=$(call timing_netlist,$(level)) TOP=$(level) SPEF=$(call timing_spef,$(level),$(corner)) \
 	    LIBERTY="$(call corner_libs,$(call upper,$(corner))) $(if $(filter tpg_top,$(level)),$(STRIP_VIEWS)/tpg_strip.$(corner).lib)" \
-	    SDC=constraints/$(level).$(mode).sdc MODE=$(mode) CORNER=$(corner) CLOCK_TREE=$(CHECK_CLOCK_TREE) REPORT=$(run).txt \
+	    SDC=$(call level_constraints,$(level))/$(level).$(mode).sdc MODE=$(mode) CORNER=$(corner) CLOCK_TREE=$(CHECK_CLOCK_TREE) REPORT=$(run).txt \
 	    sta -threads 4 -no_splash -exit scripts/clock_tree.tcl > $(run).log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL|N/A)" $(run).log || tail -5 $(run).log; exit $$status
 
@@ -145,7 +147,7 @@ $(CHECKS)/tpg_strip/power_grid/VDD.current.csv: $(CHECK_STRIP)/$(CHECK_STAGE).de
 $(CHECKS)/tpg_top/power_grid/VDD.current.csv: $(CHECK_TOP)/$(CHECK_STAGE).def $(CHECKS)/tpg_strip/power_grid/VDD.current.csv scripts/power_grid.tcl
 	mkdir -p $(dir $@)
 	strip_watts=$$(awk '$$1 == "Total" { print $$5 }' $(CHECKS)/tpg_strip/power_grid/power.txt); \
-	env TECH_DIR=$(CHECK_TECH) DEF=$< SDC=constraints/tpg_top.func.sdc OUT=$(dir $@) BLOCK_LEFS=$(STRIP_VIEWS)/tpg_strip.lef \
+	env TECH_DIR=$(CHECK_TECH) DEF=$< SDC=$(TOP_CONSTRAINTS)/tpg_top.func.sdc OUT=$(dir $@) BLOCK_LEFS=$(STRIP_VIEWS)/tpg_strip.lef \
 	    BLOCK_LIBS=$(STRIP_VIEWS)/tpg_strip.typ.lib BLOCK_POWER=tpg_strip:$$strip_watts \
 	    openroad -threads 4 -no_splash -exit scripts/power_grid.tcl > $(dir $@)power_grid.log 2>&1 || { tail -20 $(dir $@)power_grid.log; exit 1; }
 check-power-grid: $(CHECKS)/tpg_strip/power_grid/VDD.current.csv $(CHECKS)/tpg_top/power_grid/VDD.current.csv
