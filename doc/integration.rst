@@ -176,14 +176,15 @@ Ports                                     Functional mode           Scan shift (
 ``ring_in`` in, ``ring_out`` out          max 50 ns, min 0          max 20 ns, min 0
 ``scan_en``, ``test_mode``,               max 4.17 ns, min 0        max 20 ns, min 0
 ``scan_in`` in, ``scan_out`` out
-``core_rst_n`` in                         max 4.17 ns; bound of     max 20 ns; bound of 80 ns
-                                          16.67 ns; no hold check
+``core_rst_n`` in                         max 4.17 ns; bound of     max 20 ns; bound of 40 ns
+                                          8.333 ns; no hold check
 ``ring_rst_n`` in                         max 50 ns; bound of       max 20 ns; bound of 40 ns
                                           100 ns; no hold check
 ========================================  ========================  ========================================
 
-The bound of a reset runs from its pin to the synchronizers without clock latency (two core periods for the
-core reset, which reaches all four strips, and one ring period for the ring reset). Every input is driven by
+The bound of a reset runs from its pin to the synchronizers without clock latency (one core period for the
+core reset, which reaches only the top's synchronizer, and one ring period for the ring reset). The strips'
+core reset pins take the top's synchronized reset, which is timed as a core_clk path. Every input is driven by
 ``sg13g2_buf_4`` and every output sees 20 fF. An output delay is the time that the
 chip needs after the block's output settles, so ``trigger_data`` must be valid 3.75 ns before the next
 core_clk edge at the block's registers. In functional mode ``scan_en`` and ``test_mode`` are held at 0.
@@ -192,13 +193,14 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through two-flop synchronizers on their own
-clock inside the top and each strip. The minimum lengths and the first access after each reset are those of
+clock. The top synchronizes the core reset and each strip synchronizes the top's synchronized reset again, so
+the whole block leaves the core reset on one edge. Each strip synchronizes the ring reset itself. The minimum lengths and the first access after each reset are those of
 *Waiheke-TPG interface*, section Minimum lengths and the first access. In short:
 
 ==============  ===========================================  ============================================
 Reset           Minimum low time                             First access after release
 ==============  ===========================================  ============================================
-``core_rst_n``  4 core_clk cycles                            a strobe or ``bcr`` from cycle 2 on
+``core_rst_n``  4 core_clk cycles                            a strobe or ``bcr`` from cycle 4 on
 ``ring_rst_n``  3 ring_clk cycles, with core_clk running     a frame after 96 idle ring cycles
 ==============  ===========================================  ============================================
 

@@ -190,9 +190,12 @@ Transfers to the core side
 
 A taken write updates the shadow register (except for a coefficient) and opens a transfer: the node loads its
 holding register with the address and data, and raises its request. The core side copies the holding register
-on the edge at which its synchronized request rises, applies the value at its boundary (below), and raises its
+on the first edge, outside a core reset, at which its synchronized request is high and it has neither a copy
+waiting to be applied nor a raised acknowledge. It applies the value at its boundary (below) and raises its
 acknowledge. The ring side then drops the request, the core side drops the acknowledge, and the transfer ends
-when the ring side sees the acknowledge low. One transfer is open at a time in each node.
+when the ring side sees the acknowledge low. One transfer is open at a time in each node. With two-flop
+synchronizers in both directions a transfer takes at least 4 ring cycles, and every transfer makes this whole
+round trip, also across a core reset (Core reset alone).
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -236,8 +239,10 @@ during another reload. While it runs, the words use the core copies as far as th
 Resets
 ------
 
-Both resets are asserted asynchronously and released through synchronizers on their own clock, in the top and
-in each strip. In ``test_mode`` the synchronizers are bypassed.
+Both resets are asserted asynchronously and released through synchronizers on their own clock. The top
+synchronizes ``core_rst_n`` and passes its synchronized reset to the four strips, which synchronize it again,
+so every strip leaves the core reset on the same edge, two ``core_clk`` edges after the top. Each strip
+synchronizes ``ring_rst_n`` itself. In ``test_mode`` every synchronizer is bypassed.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -246,8 +251,9 @@ Core reset alone
 the slot counters, the pending bc0 mark and the core copies. ``trigger_data`` and ``trigger_valid`` go to 0 and
 stay there until a word from a sample accepted after the reset is sent. The SRAM contents, the ring, and every
 ring-side register keep their values. A transfer that was open completes after the reset ends: if the core side
-had not acknowledged it, it copies and applies it again. A coefficient write is then written once the core runs.
-Each node then reloads its registers, as above.
+had not acknowledged it, it copies and applies it again, and an acknowledge that it had given stays until the
+ring side drops the request. A coefficient write is then written once the core runs. Each node then reloads its
+registers, as above.
 
 The registers whose outputs reach an SRAM pin are cleared on a clock edge, two cycles after the reset is
 asserted. No SRAM write starts in the reset.
@@ -268,9 +274,9 @@ Minimum lengths and the first access
 ================  ======================================  ===============================================
 Reset             Minimum low time                        First access after the reset ends
 ================  ======================================  ===============================================
-``core_rst_n``    4 core_clk cycles                       a strobe or ``bcr`` in cycle 2 after the rising
+``core_rst_n``    4 core_clk cycles                       a strobe or ``bcr`` in cycle 4 after the rising
                                                           edge of ``core_rst_n`` is accepted; in cycles 0
-                                                          and 1 it is ignored
+                                                          to 3 it is ignored
 ``ring_rst_n``    3 ring_clk cycles, with core_clk        a frame whose start bit follows 96 idle ring
                   running                                 cycles after the rising edge is accepted
 ================  ======================================  ===============================================
@@ -279,7 +285,11 @@ Cycle 0 is the cycle that begins with the first ``core_clk`` edge at which ``cor
 is likewise the one that begins with the first ``ring_clk`` edge at which ``ring_rst_n`` is high, and a start bit
 in ring cycle 96 or later is accepted. The three ring cycles let the core side finish a transfer that the ring
 reset cut, so that a new transfer after the reset cannot meet the old acknowledge. Both resets together need both
-lengths. A synchronizer that resolves late can move the first accepted cycle by one.
+lengths. Edges are those of ``core_clk`` as it reaches the block's registers, to which every port budget
+refers (the integration notes give the insertion delay), and the top's synchronizer is clocked within 0.1 ns of
+that mean arrival. A release within the port's budget, up to 4.17 ns after an edge, is therefore taken on the
+next edge, and a synchronizer that resolves late can move the first accepted cycle by one. In ``test_mode``,
+where every synchronizer is bypassed, a strobe or ``bcr`` is accepted from cycle 0 on.
 
 Where requests meet
 -------------------

@@ -305,7 +305,14 @@ Clocks, resets and crossings
 level has one tree per clock, entered from the level's clock pins.
 
 Every reset is asserted asynchronously and released through a synchronizer of two flops on its own clock, at
-each level. ``test_mode`` bypasses the synchronizers. The registers whose outputs reach an SRAM pin through logic
+each level. The top synchronizes ``core_rst_n`` and gives its synchronized reset to the strips' ``core_rst_n``
+pins, so only the top's synchronizer sees the asynchronous release. Each strip synchronizes that reset again,
+which costs two cycles and puts every strip on the same edge. Five synchronizers of the raw release would each
+resolve on their own edge, since the release reaches strip 3 about 2.2 ns after the top, and a strip that left
+reset a cycle late would take its first strobe a cycle after the others. The framer takes ``bcr`` from the
+cycle of the strips' first strobe, cycle 4 after the release, through two more flops after its ``ready``.
+``ring_rst_n`` goes raw to each strip, since no frame is accepted until 96 idle ring cycles have passed.
+``test_mode`` bypasses the synchronizers. The registers whose outputs reach an SRAM pin through logic
 (the slot counters, phase and gain registers, write staging, enables) have no asynchronous reset. They are
 cleared on a clock edge by a core reset whose assertion also passes through two ``core_clk`` flops, so that a
 reset never moves a macro pin between edges.
@@ -313,8 +320,12 @@ reset never moves a macro pin between edges.
 Each configuration value crosses from ``ring_clk`` to ``core_clk`` by a four-phase request and acknowledge,
 one transfer at a time per node, through ``tpg_sync`` synchronizers in both directions. The ring side's holding
 register has no reset and loads only while request and acknowledge are both low. The core side copies it on
-the edge at which the synchronized request rises. A ring reset therefore cuts a transfer either before the core
-has copied it or after, and a transfer completes whole or not at all. The core side applies a value only at a
+the first edge at which the synchronized request is high while it has no pending copy and no raised
+acknowledge, so a copy that a core reset cleared before it was applied is made again after the reset. A ring reset therefore cuts a transfer either before the core
+has copied it or after, and a transfer completes whole or not at all. The core side's request synchronizer and
+acknowledge have no reset: the ring side may already have seen the acknowledge when a core reset comes, and
+clearing it then would let the core acknowledge the same request again, which would end the next transfer
+early. Both follow the request, which the ring reset clears, within three core edges. The core side applies a value only at a
 crossing boundary (see the interface document, section Configuration timing). The top node's transfer word is
 10 bits: f in bits 7 to 0, the reload mark in bit 8 and ``MONITOR`` in bit 9, so one transfer carries f and
 ``MONITOR`` together. ECO 1 put ``MONITOR`` above the mark so that the release's registers keep their bit
