@@ -8,7 +8,9 @@ RTL_FILES := rtl/tpg_pkg.sv $(filter-out rtl/tpg_pkg.sv,$(sort $(wildcard rtl/*.
 STRIP := build/tpg_strip
 TOP := build/tpg_top
 ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
 ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
 ECO2_STRIP := $(ECO2)/tpg_strip
 ECO2_TOP := $(ECO2)/tpg_top
 # the ECO'd strip's abstract and timing views, which the ECO'd top reads

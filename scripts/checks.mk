@@ -12,7 +12,8 @@ CHECK_TECH := $(abspath build/tech)
 CHECK_CLOCK_TREE ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(CHECK_STAGE)),0,1)
 
 OWN_CHECKS := check-scan-shift check-reset-x check-flat-timing check-clock-trees check-power-grid \
-              check-tm2-spacing check-macro-pin-resets check-floorplan-final
+              check-tm2-spacing check-macro-pin-resets check-floorplan-final \
+              $(if $(filter 1.2,$(RELEASE_SET)),check-first-access-skew)
 
 KIT_MODELS = $(dir $(filter %/sg13g2_stdcell.v,$(TECH_VERILOG)))sg13g2_udp.v $(TECH_VERILOG)
 model_words = $(foreach file,$(KIT_MODELS),--model $(file))
@@ -48,7 +49,8 @@ endif
 CHECK_NETLIST_tpg_strip ?= $(CHECKS)/tpg_strip/netlist.v
 CHECK_NETLIST_tpg_top ?= $(CHECKS)/tpg_top/netlist.v
 
-.PHONY: own-checks $(OWN_CHECKS) check-scan-shift-strip check-scan-shift-top check-reset-x-strip check-reset-x-top \
+.PHONY: own-checks $(OWN_CHECKS) check-first-access-skew check-first-access-skew-rtl check-first-access-skew-final \
+        check-first-access-skew-fault check-scan-shift-strip check-scan-shift-top check-reset-x-strip check-reset-x-top \
         check-macro-pin-resets-synth check-macro-pin-resets-final check-floorplan-final-strip check-floorplan-final-top
 
 # Every check, and every run of a check, goes to its end whatever the others give, one at a time, since each
@@ -185,3 +187,32 @@ check-floorplan-final-strip:
 	python3 scripts/check_floorplan.py --level tpg_strip --results $(CHECK_STRIP) --def $(CHECK_STRIP)/$(CHECK_STAGE).def
 check-floorplan-final-top:
 	python3 scripts/check_floorplan.py --level tpg_top --results $(CHECK_TOP) --def $(CHECK_TOP)/$(CHECK_STAGE).def
+
+# The testbench's run first_access_skew gives one strip's core reset pin a 2.5 ns late copy of the reset. It
+# reaches into the design, which the sign-off's bench rules forbid, so it is built only with TPG_RESET_SKEW and
+# runs here: on release 1.2's patched copy and on its final netlists. Seen to fail: make
+# check-first-access-skew-fault runs it on release 1.1's RTL.
+SKEW_RUN := $(CHECKS)/first_access_skew
+SKEW_WORDS := +define+TPG_RESET_SKEW +test=first_access_skew
+SKEW_BENCH = $(ECO2_SRC)/model/tpg_model_pkg.sv $(ECO2_SRC)/tb/tpg_tb_pkg.sv $(ECO2_SRC)/tb/tpg_top_tb.sv
+# $(call skew_judge,DIR,LABEL): passes only on exit 0 and the bench's own verdict
+skew_judge = if [ "$$(cat $(1)/sim.status)" = 0 ] && grep -q "^BENCH PASS" $(1)/sim.log; then echo "PASS  first_access_skew on $(2)"; \
+	else grep -E "BENCH FAIL|mismatch" $(1)/sim.log | head -5; echo "FAIL  first_access_skew on $(2), see $(1)/sim.log"; exit 1; fi
+check-first-access-skew:
+	$(SUBMAKE) check-first-access-skew-rtl check-first-access-skew-final
+check-first-access-skew-rtl: $(ECO2_SRC)/applied
+	mkdir -p $(SKEW_RUN)/rtl
+	printf '%s\n' $(abspath $(KIT_MODELS) $(ECO2_RTL_FILES) $(SKEW_BENCH)) > $(SKEW_RUN)/rtl/files.f
+	$(call bench_simulate,$(SKEW_RUN)/rtl,$(SKEW_WORDS))
+	@$(call skew_judge,$(SKEW_RUN)/rtl,the patched copy's RTL)
+check-first-access-skew-final: $(ECO2_SRC)/applied $(CHECK_NETLIST_tpg_top) $(CHECK_NETLIST_tpg_strip)
+	mkdir -p $(SKEW_RUN)/final
+	printf '%s\n' $(abspath $(KIT_MODELS) $(CHECK_NETLIST_tpg_strip) $(CHECK_NETLIST_tpg_top) $(SKEW_BENCH)) > $(SKEW_RUN)/final/files.f
+	$(call bench_simulate,$(SKEW_RUN)/final,$(SKEW_WORDS))
+	@$(call skew_judge,$(SKEW_RUN)/final,the final netlists)
+check-first-access-skew-fault: $(ECO2_SRC)/applied $(ECO1_SRC)/applied
+	mkdir -p $(SKEW_RUN)/fault
+	printf '%s\n' $(abspath $(KIT_MODELS) $(ECO1_RTL_FILES) $(SKEW_BENCH)) > $(SKEW_RUN)/fault/files.f
+	$(call bench_simulate,$(SKEW_RUN)/fault,$(SKEW_WORDS) +first_access=2)
+	@if ( $(call skew_judge,$(SKEW_RUN)/fault,release 1.1's RTL) ); then echo "FAIL  the run passed on release 1.1"; exit 1; \
+	else echo "PASS  the run fails on release 1.1's RTL"; fi

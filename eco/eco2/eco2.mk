@@ -1,8 +1,7 @@
 # ECO 2: one core-reset release for the whole block, no stale acknowledge after a core reset, and the
 # core-reset bound of one period; on the routed strip of release 1.0 and the routed top of release 1.1
 
-# ECO2, ECO2_STRIP, ECO2_TOP and ECO2_STRIP_VIEWS are set in the Makefile.
-ECO2_SRC := $(ECO2)/src
+# ECO2, ECO2_SRC, ECO2_STRIP, ECO2_TOP and ECO2_STRIP_VIEWS are set in the Makefile.
 ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/constraints.patch $(wildcard eco/eco2/model.patch eco/eco2/tb.patch)
 ECO2_RTL_FILES = $(patsubst %,$(ECO2_SRC)/%,$(RTL_FILES))
 
@@ -35,31 +34,38 @@ $(ECO2_TOP)/synth/tpg_top.v: $(ECO2)/rtl.list tools/synth.tcl $(ECO2_TOP_SDC) bu
 
 # The starts are release 1.0's routed strip and release 1.1's routed top, rebuilt from the frozen inputs and
 # ECO 1. Their DEF and GDS must hash to those of the release runs (signoff6 and signoff7), or the ECO would
-# patch databases that were never released.
+# patch databases that were never released. Each level's start is checked on its own, so that the strip's
+# ECO needs no top.
 ECO2_START_HASHES := eco/eco2/start.sha256
-eco2_check_start = cd $(1) && sha256sum --check --strict $(abspath $(ECO2_START_HASHES))
-$(ECO2)/start.checked: $(STRIP)/final.def $(STRIP)/final.gds $(ECO1)/final.def $(ECO1)/final.gds $(ECO2_START_HASHES)
+# $(call eco2_check_start,FOLDER,LEVEL): the start of LEVEL under FOLDER/build against the release's hashes
+eco2_check_start = cd $(1) && grep " build/$(2)/" $(abspath $(ECO2_START_HASHES)) | sha256sum --check --strict
+$(ECO2)/strip_start.checked: $(STRIP)/final.def $(STRIP)/final.gds $(ECO2_START_HASHES)
 	mkdir -p $(ECO2)
-	( $(call eco2_check_start,.) ) > $(ECO2)/start.hash.txt 2>&1 || \
-	    { cat $(ECO2)/start.hash.txt; echo "eco2: the rebuilt starts are not the released ones; the ECO stops"; exit 1; }
-	cat $(ECO2)/start.hash.txt
+	( $(call eco2_check_start,.,tpg_strip) ) > $(ECO2)/strip_start.hash.txt 2>&1 || \
+	    { cat $(ECO2)/strip_start.hash.txt; echo "eco2: the rebuilt strip is not release 1.0's; the ECO stops"; exit 1; }
+	cat $(ECO2)/strip_start.hash.txt
+	touch $@
+$(ECO2)/top_start.checked: $(ECO1)/final.def $(ECO1)/final.gds $(ECO2_START_HASHES)
+	mkdir -p $(ECO2)
+	( $(call eco2_check_start,.,eco1) ) > $(ECO2)/top_start.hash.txt 2>&1 || \
+	    { cat $(ECO2)/top_start.hash.txt; echo "eco2: the rebuilt top is not release 1.1's; the ECO stops"; exit 1; }
+	cat $(ECO2)/top_start.hash.txt
 	touch $@
 
 # The same check on a strip start whose DEF differs by one placed cell: it must stop the ECO.
 .PHONY: eco2-start-fault
-eco2-start-fault: $(STRIP)/final.def $(STRIP)/final.gds $(ECO1)/final.def $(ECO1)/final.gds
+eco2-start-fault: $(STRIP)/final.def $(STRIP)/final.gds
 	rm -rf build/eco2_start_fault
-	mkdir -p build/eco2_start_fault/build/tpg_strip build/eco2_start_fault/build/eco1
+	mkdir -p build/eco2_start_fault/build/tpg_strip
 	cp $(STRIP)/final.gds build/eco2_start_fault/build/tpg_strip/final.gds
-	cp $(ECO1)/final.def $(ECO1)/final.gds build/eco2_start_fault/build/eco1/
 	sed '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 1\1 /' $(STRIP)/final.def > build/eco2_start_fault/build/tpg_strip/final.def
-	if ( $(call eco2_check_start,build/eco2_start_fault) ); then echo "FAIL  the changed start passed the hash check"; exit 1; \
+	if ( $(call eco2_check_start,build/eco2_start_fault,tpg_strip) ); then echo "FAIL  the changed start passed the hash check"; exit 1; \
 	else echo "PASS  the changed start stops the ECO"; fi
 
 # ECO stage on the routed strip, its GDS, and its abstract and timing views for the top, one session a corner
 .PHONY: eco2-strip eco2-strip-views eco2-top eco2-gds
 eco2-strip: $(ECO2_STRIP)/final.gds
-$(ECO2_STRIP)/final.odb: $(ECO2)/start.checked eco/eco2/eco_stage.tcl eco/eco2/strip_edits.tcl $(STRIP)/final.odb
+$(ECO2_STRIP)/final.odb: $(ECO2)/strip_start.checked eco/eco2/eco_stage.tcl eco/eco2/strip_edits.tcl $(STRIP)/final.odb
 	mkdir -p $(ECO2_STRIP)/reports
 	cp $(STRIP)/reports/settings.txt $(ECO2_STRIP)/reports/settings.txt
 	$(call layout_stage,$(strip_route_env) RESULTS_DIR=$(ECO2_STRIP) START_ODB=$(STRIP)/final.odb EDITS_TCL=eco/eco2/strip_edits.tcl \
@@ -78,7 +84,7 @@ $(ECO2_STRIP_VIEWS)/tpg_strip.lef $(ECO2_STRIP_VIEWS)/tpg_strip.typ.lib $(ECO2_S
 eco2_top_env = $(top_route_env) RESULTS_DIR=$(ECO2_TOP) SYNTH_NETLIST=$(ECO2_TOP)/synth/tpg_top.v BLOCKS=tpg_strip:$(ECO2_STRIP_VIEWS) \
                SDC_FILE=$(ECO2_SRC)/constraints/tpg_top.func.sdc SHIFT_SDC_FILE=$(ECO2_SRC)/constraints/tpg_top.shift.sdc
 eco2-top: $(ECO2_TOP)/final.odb
-$(ECO2_TOP)/final.odb: $(ECO2)/start.checked eco/eco2/eco_stage.tcl eco/eco2/top_edits.tcl $(ECO1)/final.odb $(ECO2_TOP)/synth/tpg_top.v \
+$(ECO2_TOP)/final.odb: $(ECO2)/top_start.checked eco/eco2/eco_stage.tcl eco/eco2/top_edits.tcl $(ECO1)/final.odb $(ECO2_TOP)/synth/tpg_top.v \
                        $(ECO2_STRIP_VIEWS)/tpg_strip.slow.lib $(ECO2_TOP_SDC) $(ECO2_SRC)/constraints/tpg_top.shift.sdc
 	mkdir -p $(ECO2_TOP)/reports
 	cp $(ECO1)/reports/settings.txt $(ECO2_TOP)/reports/settings.txt
