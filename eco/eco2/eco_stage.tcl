@@ -229,17 +229,25 @@ foreach inst [$block getInsts] {
 record_setting eco2_start_cells_moved $moved
 puts "eco2: route markers $markers, antennas $antennas, wiring faults $opens, start cells moved $moved"
 
-# The scan chains with the new flops, each after the flop that it follows in its chain
+# The scan chains with the new flops, each after the flop that it follows in its chain, and each chain's
+# length counted again
 set chains_in [open $::env(START_CHAINS)]
 set chains_out [open $::reports/scan_chains.txt w]
+set length 0
 while {[gets $chains_in line] >= 0} {
-    puts $chains_out $line
     set words [split $line]
+    if {[lindex $words 0] eq "chain" && [lindex $words 2] eq "in"} { set length 0 }
+    if {[lindex $words 0] eq "chain" && [lindex $words 2] eq "out"} {
+        regsub {length [0-9]+} $line "length $length" line
+    }
+    puts $chains_out $line
+    if {[lindex $words 0] eq "flop"} { incr length }
     if {[lindex $words 0] eq "flop"} {
         set name [lindex $words 1]
         while {[dict exists $scan_after $name]} {
             set name [dict get $scan_after $name]
             puts $chains_out "flop $name [lindex $words 2]"
+            incr length
         }
     }
 }
