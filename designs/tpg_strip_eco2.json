@@ -88,7 +88,6 @@
       "+test=ring_reset",
       "+test=ring_reset_sweep",
       "+test=core_reset_sweep",
-      "+test=first_access_skew",
       "+test=core_reset_handshake",
       "+test=random_start +verilator+rand+reset+2"
     ]

@@ -81,16 +81,14 @@
     "plusargs": [
       "+test=workload",
       "+test=config",
-      "+test=coefficient",
+      "+test=coefficient,monitor",
       "+test=arithmetic",
       "+test=spike",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_reset_sweep",
       "+test=core_reset_sweep",
-      "+test=monitor",
       "+test=monitor_reset",
-      "+test=first_access_skew",
       "+test=core_reset_handshake",
       "+test=random_start +verilator+rand+reset+2"
     ]

@@ -1,27 +1,56 @@
 --- a/tb/tpg_top_tb.sv
 +++ b/tb/tpg_top_tb.sv
-@@ -36,6 +36,8 @@
+@@ -30,12 +30,17 @@
+ 
+   // Run settings
+   string   test_name;
++  string   test_list[$];
++  realtime run_start = 0.0;
+   realtime core_period;
+   realtime ring_period;
+   realtime ring_phase;
    realtime watchdog_ns;
    int      seed;
    int      trace_channel = -1;
 +  int      first_access = 4;
 +  realtime handshake_phase;
++  int      reload_case = 0;
    bit      settings_ready = 1'b0;
  
    // Ports
-@@ -105,6 +107,11 @@
+@@ -101,13 +106,30 @@
+     real value;
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
++
++    // A run may carry several tests in sequence, separated by commas, at the clocks of the first
++    begin
++      int from;
++      from = 0;
++      for (int index = 0; index <= test_name.len(); index++) begin
++        if (index == test_name.len() || test_name[index] == ",") begin
++          test_list.push_back(test_name.substr(from, index - 1));
++          from = index + 1;
++        end
++      end
++    end
+     if ($value$plusargs("period_ns=%f", value))
        core_period = value;
      else
        core_period = 8.333;
 +
 +    // The handshake run puts the core clock just off 12 to 1 with the ring clock, so that the phase between
 +    // the two stays nearly fixed from one reset to the next.
-+    if (test_name == "core_reset_handshake")
++    if (test_list[0] == "core_reset_handshake")
 +      core_period = 8.334;
      if ($value$plusargs("ring_period_ns=%f", value))
        ring_period = value;
-     else if (test_name == "coefficient" || test_name == "monitor")
-@@ -117,6 +124,17 @@
+-    else if (test_name == "coefficient" || test_name == "monitor")
++    else if (test_list[0] == "coefficient" || test_list[0] == "monitor")
+       ring_period = 100.7;
+     else
+       ring_period = 100.0;
+@@ -117,6 +139,21 @@
      watchdog_ns = 6.0e6;
      if (!$value$plusargs("trace_channel=%d", trace_channel))
        trace_channel = -1;
@@ -36,10 +65,51 @@
 +      handshake_phase = value;
 +    else
 +      handshake_phase = 21.0;
++
++    // one of the handshake run's cases of a reload that opens in a core reset (1 to 3), or all of them (0)
++    if (!$value$plusargs("reload_case=%d", reload_case))
++      reload_case = 0;
      settings_ready = 1'b1;
    end
  
-@@ -321,6 +339,21 @@
+@@ -145,7 +182,7 @@
+ 
+   initial begin
+     wait (settings_ready);
+-    while ($realtime < watchdog_ns)
++    while ($realtime < run_start + watchdog_ns)
+       #(1000.0);
+     fail($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, watchdog_ns));
+     finish_run();
+@@ -198,6 +235,11 @@
+   window_t windows[$];
+   bit reload_anchor_pending = 1'b0;
+ 
++  // Reload bound of the interface: 120 ring cycles after the core reset ends, 150 when the reset came while a
++  // reload may still have been running
++  int      reload_bound = 120;
++  realtime reload_bound_end = 0.0;
++
+   function automatic void clear_shadows();
+     for (int channel = 0; channel < CHANNELS; channel++) begin
+       shadow_pedestal[channel][0] = 0;
+@@ -265,13 +307,14 @@
+         if (windows[index].kind == WINDOW_SEEN_UNKNOWN)
+           windows[index].to_time = released + 6 * ring_period;
+         else
+-          windows[index].to_time = released + 122 * ring_period;
++          windows[index].to_time = released + (reload_bound + 2) * ring_period;
+       end
+     end
+     for (int node = 1; node < NODES; node++) begin
+       add_window(node, WINDOW_BUSY_CERTAIN, released + 5 * ring_period, released + 44 * ring_period);
+       add_window(node, WINDOW_RELOAD_CERTAIN, released + 5 * ring_period, released + 44 * ring_period);
+     end
++    reload_bound_end = released + reload_bound * ring_period;
+     reload_anchor_pending = 1'b0;
+   endfunction
+ 
+@@ -321,6 +364,21 @@
    bit          measuring = 1'b0;
    int          quiet_violations = 0;
  
@@ -61,7 +131,11 @@
    // sensitivity of a probe: each model holds one register at its cleared value
    tpg_model    probe_models[$];
    string       probe_names[$];
-@@ -342,6 +375,12 @@
+@@ -339,9 +397,16 @@
+ 
+   function automatic void core_reset_asserted();
+     core_reset_asserted_at = $realtime;
++    reload_bound = $realtime < reload_bound_end ? 150 : 120;
      check_outputs = 1'b1;
      beat_sample.delete();
      beat_number.delete();
@@ -74,7 +148,7 @@
      bcr_history = '0;
      scoreboard.core_reset(shadow_pedestal, shadow_threshold, shadow_fraction);
  
-@@ -489,7 +528,10 @@
+@@ -489,7 +554,10 @@
      sample_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
      if (strobe) begin
        next_strobe_cycle = next_strobe_cycle + 3;
@@ -86,7 +160,7 @@
        for (int channel = 0; channel < CHANNELS; channel++)
          sample_data[13*channel +: 13] = {gain[channel], code[channel]};
        for (int offset = 0; offset < 3; offset++) begin
-@@ -502,10 +544,19 @@
+@@ -502,10 +570,19 @@
      if (bcr_cycles.exists(core_cycle))
        bcr_cycles.delete(core_cycle);
  
@@ -109,7 +183,7 @@
        sample_index++;
        scoreboard.step(sample_index, core_edge_time, core_period, code, gain, |bcr_history);
        if (trace_channel >= 0 && trace_channel < CHANNELS)
-@@ -548,7 +599,23 @@
+@@ -548,7 +625,23 @@
          valid_count++;
        end
      end
@@ -134,7 +208,16 @@
        int sample;
        int beat;
        trigger_word_t expected;
-@@ -2300,12 +2367,13 @@
+@@ -1118,7 +1211,7 @@
+   // simulation from a random start, and flops whose clock is gated then keep their start values.
+   task automatic power_up(int core_length, int ring_length);
+     longint cycle;
+-    cycle = core_cycle_at(ring_phase + 3 * ring_period);
++    cycle = core_cycle_at(run_start + ring_phase + 3 * ring_period);
+     request_core_reset(cycle, core_length);
+     request_ring_reset(cycle, ring_length);
+     wait (core_rst_n === 1'b0);
+@@ -2300,12 +2393,13 @@
      clear_all_status();
      ring_sync();
  
@@ -150,7 +233,7 @@
        longint cycle;
        cycle = core_cycle + 12;
        while ((((cycle + 5 + first) - next_strobe_cycle) % 3 + 3) % 3 != 0)
-@@ -2462,6 +2530,16 @@
+@@ -2462,6 +2556,16 @@
    endtask
  
    // 10. Random start state, resets at minimum length alone and together, and both resets in test mode
@@ -167,7 +250,7 @@
    task automatic test_random_start();
      longint cycle;
      watchdog_ns = 5.0e6;
-@@ -2518,22 +2596,30 @@
+@@ -2518,22 +2622,30 @@
      stop_traffic();
      expect_settled("random start");
  
@@ -202,7 +285,7 @@
      core_cycles(60);
      probe("in test mode", 6);
      read_node(0);
-@@ -2860,8 +2946,8 @@
+@@ -2860,8 +2972,8 @@
      end
  
      // Core reset: an open transfer completes after it and the reload sends SPIKE_FRACTION again with bit 8.
@@ -213,7 +296,7 @@
      foreach (core_offsets[index]) begin
        int     started;
        int     length;
-@@ -2873,18 +2959,18 @@
+@@ -2873,18 +2985,18 @@
        wait_frame_start(started + 1);
        reset_cycle = core_cycle_at(last_sampled + core_offsets[index] * core_period);
        length = 4;
@@ -237,11 +320,22 @@
        ring_sync();
        wait_quiet();
        core_cycles(3 * 6);
-@@ -2898,6 +2984,338 @@
+@@ -2898,23 +3010,513 @@
               $size(core_offsets), scoreboard.most_hypotheses);
    endtask
  
-+  // 13. First access with the core reset late at one strip's pin
++  // Core reset from the negative edge of a cycle to a given time
++  task automatic core_reset_until(longint cycle, realtime release_time);
++    request_core_reset(cycle, 1 << 30);
++    wait (core_rst_n === 1'b0);
++    #(release_time - $realtime);
++    core_rst_n = 1'b1;
++    core_reset_released();
++  endtask
++
++  // 13. First access with the core reset late at one strip's pin. The test forces the strips' reset pins,
++  // so it is built only with TPG_RESET_SKEW and runs outside the sign-off's bench.
++`ifdef TPG_RESET_SKEW
 +  localparam realtime RESET_SKEW = 2.5;
 +
 +  logic strip1_reset_late = 1'b1;
@@ -275,15 +369,6 @@
 +        force dut.u_strip3.core_rst_n = 1'b0;
 +    end
 +  end
-+
-+  // Core reset from the negative edge of a cycle to a given time
-+  task automatic core_reset_until(longint cycle, realtime release_time);
-+    request_core_reset(cycle, 1 << 30);
-+    wait (core_rst_n === 1'b0);
-+    #(release_time - $realtime);
-+    core_rst_n = 1'b1;
-+    core_reset_released();
-+  endtask
 +
 +  // Reset released 1 ns before an edge, with the first strobe in the first-access cycle or the one before it
 +  // and bcr in either. Only a bcr in the first-access cycle marks the first word that is sent.
@@ -336,6 +421,8 @@
 +    stop_traffic();
 +    expect_settled("first access skew");
 +  endtask
++
++`endif
 +
 +  // 14. A second core reset during the reload of the first: every transfer makes the full round trip.
 +  // While the reload runs, every crossing has all channels at one gain, alternating, with weights on the
@@ -543,16 +630,135 @@
 +    watching = 1'b0;
 +  endtask
 +
-+  task automatic test_core_reset_handshake();
-+    real offsets[5] = '{4.4, 4.8, 10.4, 10.6, 10.8};
-+    watchdog_ns = 2.0e6;
-+    power_up(10, 3);
++  function automatic void handshake_configuration();
 +    for (int channel = 0; channel < CHANNELS; channel++) begin
 +      set_pedestal(channel, 0, handshake_pedestal(channel, 0));
 +      set_pedestal(channel, 1, handshake_pedestal(channel, 1));
 +      set_threshold(channel, handshake_threshold(channel));
 +    end
 +    set_fraction(21);
++  endfunction
++
++  localparam int FIRST_DATA_BIT = 19;
++
++  // STATUS of a node, read so that the node takes it from the frame between the reload bound and 3 ring
++  // cycles after it. RELOAD_BUSY must be low. The node loads the read data with the first data bit.
++  task automatic expect_reload_done(int node, string context_text);
++    tb_frame frame;
++    int      started;
++    realtime first_start;
++    ring_sync();
++    first_start = reload_bound_end - (FIRST_DATA_BIT + 1 + node) * ring_period;
++    do begin
++      @(posedge ring_clk);
++      #(1.0);
++    end while (ring_edge_time < first_start);
++    started = frames_started;
++    frame = queue_frame(node, OP_READ, ADDRESS_STATUS, '0, $sformatf("read node %0d STATUS at the reload bound", node));
++    wait_frame_start(started + 1);
++    if (ring_edge_time > first_start + ring_period)
++      scoreboard.bench_error = $sformatf("%s: the read at the reload bound started %0.1f ring cycles late", context_text,
++                                         (ring_edge_time - first_start) / ring_period);
++    ring_sync();
++    if (frame.received[FIRST_DATA_BIT + 1] !== 1'b0)
++      fail($sformatf("%s: node %0d still has RELOAD_BUSY %0d ring cycles after the core reset ended", context_text,
++                     node, reload_bound));
++  endtask
++
++  // A reset before the bound may meet a reload, which gives it the longer bound
++  task automatic wait_reload_bound();
++    do
++      @(negedge core_clk);
++    while ($realtime < reload_bound_end);
++  endtask
++
++  // Every node takes a write once the reload has ended
++  function automatic void rewrite_nodes();
++    write_register(0, ADDRESS_FRACTION, 64'(shadow_fraction));
++    for (int strip = 0; strip < STRIPS; strip++)
++      write_threshold(4 * strip + strip, shadow_threshold[4 * strip + strip]);
++  endfunction
++
++  // Watch from the assertion of the reset to 124 ring cycles after its end, beside the read at the bound
++  task automatic watch_reset();
++    wait (core_rst_n === 1'b0);
++    watching = 1'b1;
++    watch_clear();
++  endtask
++
++  task automatic watch_reload(int node, string context_text);
++    wait (core_rst_n === 1'b1);
++    fork
++      expect_reload_done(node, context_text);
++      begin
++        #(core_released_at + 124 * ring_period - $realtime);
++        watch_check(1'b1);
++        watching = 1'b0;
++      end
++    join
++  endtask
++
++  // A core reset of 100.5 ring cycles with two threshold writes, one reaching its node in the reset and one
++  // in the reload. Both may be refused. The reload starts in the reset and its first transfer waits there with
++  // the request high.
++  task automatic long_core_reset();
++    ring_sync();
++    wait_reload_bound();
++    request_core_reset(core_cycle + 2, 1206);
++    watch_reset();
++    write_threshold(5, shadow_threshold[5]);
++    write_threshold(10, shadow_threshold[10]);
++    watch_reload(2, "core reset of 100.5 ring cycles");
++    rewrite_nodes();
++    ring_sync();
++    probe("core reset of 100.5 ring cycles", 24);
++  endtask
++
++  // Both resets, the ring's released first and the core's 40 ring cycles later. The nodes reload their reset
++  // values, and the registers are written again after the reload.
++  task automatic power_up_order();
++    wait_reload_bound();
++    request_core_reset(core_cycle + 2, 480);
++    request_ring_reset(core_cycle + 2, 3);
++    wait (core_rst_n === 1'b0);
++    wait (core_rst_n === 1'b1);
++    expect_reload_done(4, "ring reset released before the core reset");
++    handshake_configuration();
++    ring_sync();
++    probe("ring reset released before the core reset", 24);
++  endtask
++
++  // A core reset of 4 cycles from each core cycle of the window in which the write is copied and applied. The
++  // copy must be applied again after the reset, and the transfer must end before the reload can.
++  task automatic reset_in_transfer(bit threshold, int channel);
++    for (int offset = 8; offset <= 22; offset++) begin
++      int started;
++      int value;
++      started = frames_started;
++      if (threshold) begin
++        value = shadow_threshold[channel] == handshake_threshold(channel) ? handshake_threshold(channel) + 6
++                                                                        : handshake_threshold(channel);
++        write_threshold(channel, value);
++      end else begin
++        value = shadow_pedestal[channel][1] == handshake_pedestal(channel, 1) ? handshake_pedestal(channel, 1) + 40
++                                                                            : handshake_pedestal(channel, 1);
++        write_pedestal(channel, 1, value);
++      end
++      wait_frame_start(started + 1);
++      request_core_reset(core_cycle_at(last_sampled + offset * core_period), 4);
++      wait (core_rst_n === 1'b0);
++      wait (core_rst_n === 1'b1);
++      expect_reload_done(channel / 4 + 1, $sformatf("core reset %0d core cycles after a %s write", offset,
++                                                      threshold ? "threshold" : "pedestal"));
++    end
++    probe($sformatf("core resets through %s transfers", threshold ? "threshold" : "pedestal"), 6);
++  endtask
++
++  task automatic test_core_reset_handshake();
++    real offsets[5] = '{4.4, 4.8, 10.4, 10.6, 10.8};
++    watchdog_ns = 3.0e6;
++    power_up(10, 3);
++    handshake_configuration();
 +    for (int strip = 0; strip < STRIPS; strip++) begin
 +      for (int bank = 0; bank < BANKS; bank++) begin
 +        for (int pair = 0; pair < 2; pair++) begin
@@ -569,19 +775,77 @@
 +      handshake_resets(offsets[index]);
 +      probe($sformatf("second core reset %0.1f ring cycles after the first", offsets[index]), 24);
 +    end
++
++    // reloads that open in a core reset
++    if (reload_case == 0 || reload_case == 1)
++      long_core_reset();
++    if (reload_case == 0 || reload_case == 2)
++      power_up_order();
++    if (reload_case == 0 || reload_case == 3) begin
++      reset_in_transfer(1'b0, 9);
++      reset_in_transfer(1'b1, 6);
++    end
 +    stop_traffic();
 +    expect_settled("core reset handshake");
 +  endtask
 +
++  // Traffic settings that a test may have changed, back to their start values for the next test of the run
++  function automatic void restore_traffic();
++    traffic_mode = MODE_IDLE;
++    active_percent = 35;
++    low_gain_percent = 35;
++    level_low = 150;
++    level_high = 1400;
++    forced_channel = -1;
++    forced_gain = 0;
++    plan_samples.delete();
++    plan_bcr.delete();
++  endfunction
++
    initial begin
      wait (settings_ready);
-     case (test_name)
-@@ -2913,6 +3331,8 @@
-       "random_start":      test_random_start();
-       "monitor":           test_monitor();
-       "monitor_reset":     test_monitor_reset();
-+      "first_access_skew": test_first_access_skew();
-+      "core_reset_handshake": test_core_reset_handshake();
-       default:             fail({"unknown test ", test_name});
-     endcase
+-    case (test_name)
+-      "workload":          test_workload();
+-      "config":            test_config();
+-      "coefficient":       test_coefficient();
+-      "arithmetic":        test_arithmetic();
+-      "spike":             test_spike();
+-      "core_reset":        test_core_reset();
+-      "ring_reset":        test_ring_reset();
+-      "ring_reset_sweep":  test_ring_reset_sweep();
+-      "core_reset_sweep":  test_core_reset_sweep();
+-      "random_start":      test_random_start();
+-      "monitor":           test_monitor();
+-      "monitor_reset":     test_monitor_reset();
+-      default:             fail({"unknown test ", test_name});
+-    endcase
++    foreach (test_list[index]) begin
++      if (index > 0) begin
++        restore_traffic();
++        run_start = $realtime;
++      end
++      case (test_list[index])
++        "workload":             test_workload();
++        "config":               test_config();
++        "coefficient":          test_coefficient();
++        "arithmetic":           test_arithmetic();
++        "spike":                test_spike();
++        "core_reset":           test_core_reset();
++        "ring_reset":           test_ring_reset();
++        "ring_reset_sweep":     test_ring_reset_sweep();
++        "core_reset_sweep":     test_core_reset_sweep();
++        "random_start":         test_random_start();
++        "monitor":              test_monitor();
++        "monitor_reset":        test_monitor_reset();
++`ifdef TPG_RESET_SKEW
++        "first_access_skew":    test_first_access_skew();
++`else
++        "first_access_skew":    $fatal(1, "first_access_skew forces the strips' reset pins and needs a build with +define+TPG_RESET_SKEW");
++`endif
++        "core_reset_handshake": test_core_reset_handshake();
++        default:                fail({"unknown test ", test_list[index]});
++      endcase
++    end
      if (quiet_violations > 0)
+       scoreboard.bench_error = "energy seen while the samples were meant to be quiet";
+     finish_run();
