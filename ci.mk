@@ -1,9 +1,9 @@
-# CI: the sign-off's function checks of the strip and of the ECO'd top on the patched copy, the lock of every
-# configuration, the flow gate of the strip, and the early sign-off of every level. The released top's RTL
-# and bench are locked, so its function checks gave way to the ECO'd top's. Each step runs on its own; the
-# last line counts them.
-CI_SIDE_BY_SIDE := ci-function-eco1 ci-function-strip
-CI_STEPS := ci-lock-top ci-flow ci-early-strip ci-early-top ci-early-eco1
+# CI: the sign-off's function checks of the release's strip and top on the patched copy, the lock of every
+# configuration, the flow gate of the strip, and the early sign-off of every level. The released levels' RTL
+# and bench are locked, so their function checks gave way to those of the ECO'd levels. Each step runs on its
+# own; the last line counts them.
+CI_SIDE_BY_SIDE := ci-function-eco2 ci-function-strip-eco2
+CI_STEPS := ci-lock-top ci-flow ci-early-strip ci-early-top ci-early-eco1 ci-early-strip-eco2 ci-early-eco2
 CI_LOGS := build/ci
 SIGNOFF_CORES := 8
 
@@ -11,7 +11,8 @@ SIGNOFF_CORES := 8
 FUNCTION_CORES_TOP := 8
 FUNCTION_CORES_STRIP := 7
 
-.PHONY: ci ci-function-top ci-function-eco1 ci-function-strip ci-lock-top ci-early-strip ci-early-top ci-early-eco1
+.PHONY: ci ci-function-top ci-function-eco1 ci-function-strip ci-function-eco2 ci-function-strip-eco2 ci-lock-top \
+        ci-early-strip ci-early-top ci-early-eco1 ci-early-strip-eco2 ci-early-eco2
 
 # A side-by-side step writes its output and its exit status to files, which are printed once both have
 # ended. A step that leaves no status has not run, and counts as failed.
@@ -49,6 +50,12 @@ ci-function-eco1: eco1-source
 ci-function-strip:
 	signoff run signoff/tpg_strip.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_STRIP) --out build/signoff/ci_strip
 
+ci-function-eco2: eco2-source
+	signoff run signoff/tpg_top_eco2.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_TOP) --out build/signoff/ci_eco2
+
+ci-function-strip-eco2: eco2-source
+	signoff run signoff/tpg_strip_eco2.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_STRIP) --out build/signoff/ci_strip_eco2
+
 ci-lock-top:
 	signoff run signoff/tpg_top.toml --only lock --out build/signoff/ci_top_lock
 
@@ -63,3 +70,11 @@ ci-early-top: place-top
 # the patched copy's synthesized netlist.
 ci-early-eco1: eco1-synth
 	signoff run signoff/tpg_top_eco1.toml --early $(ECO1)/synth/tpg_top.v -j $(SIGNOFF_CORES) --out build/signoff/ci_eco1_early
+
+# The ECO'd levels are placed only by the ECOs on the routed levels: their early sign-off reads the patched
+# copy's synthesized netlists. The top's reads the ECO'd strip's views, so the strip's ECO runs first.
+ci-early-strip-eco2: eco2-synth-strip
+	signoff run signoff/tpg_strip_eco2.toml --early $(ECO2_STRIP)/synth/tpg_strip.v -j $(SIGNOFF_CORES) --out build/signoff/ci_strip_eco2_early
+
+ci-early-eco2: eco2-synth-top
+	signoff run signoff/tpg_top_eco2.toml --early $(ECO2_TOP)/synth/tpg_top.v -j $(SIGNOFF_CORES) --out build/signoff/ci_eco2_early
