@@ -207,7 +207,7 @@ check-first-access-skew-rtl: $(ECO2_SRC)/applied
 	@$(call skew_judge,$(SKEW_RUN)/rtl,the patched copy's RTL)
 check-first-access-skew-final: $(ECO2_SRC)/applied $(CHECK_NETLIST_tpg_top) $(CHECK_NETLIST_tpg_strip)
 	mkdir -p $(SKEW_RUN)/final
-	printf '%s\n' $(abspath $(KIT_MODELS) $(CHECK_NETLIST_tpg_strip) $(CHECK_NETLIST_tpg_top) $(SKEW_BENCH)) > $(SKEW_RUN)/final/files.f
+	printf '%s\n' $(abspath $(KIT_MODELS) $(CHECK_NETLIST_tpg_strip) $(CHECK_NETLIST_tpg_top) $(ECO2_SRC)/rtl/tpg_pkg.sv $(SKEW_BENCH)) > $(SKEW_RUN)/final/files.f
 	$(call bench_simulate,$(SKEW_RUN)/final,$(SKEW_WORDS))
 	@$(call skew_judge,$(SKEW_RUN)/final,the final netlists)
 check-first-access-skew-fault: $(ECO2_SRC)/applied $(ECO1_SRC)/applied
