@@ -200,3 +200,60 @@ ER1 to ER6. Tests named ``test=...`` are runs of the patched testbench.
      - As E4 decides: release 1.1 is the strip and the ECO'd top, and ``tpg_top`` is the ECO's start, signed off
        by signoff6 and by ``make signoff RELEASE_SET=1.0``. The README and the specification say so.
      - The release 1.1 run, and signoff6 for release 1.0.
+
+ECO 2
+-----
+
+ECO 2 (one core-reset release for the whole block, transfers that keep their acknowledge through a core reset,
+and the top's core-reset bound of one period; plan in *ECO 2: one core-reset release, and transfers that keep
+their acknowledge*) was reviewed by a reviewer with no part in the change, who had the requirements, the plan of
+the block, the specification, the interface and the ECO's plan only. The reviewer worked the first access in
+both modes, resets shorter and longer than the minimum, a core or ring reset in each phase of a transfer, both
+resets together, power-up with unknown flops, the new reset path's budget and scan, and reported the four cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EC1
+     - A reload can open while the core reset is still held. The request synchronizer, which no longer has a
+       reset, then reaches 1 inside the reset and stays there, so a copy that waits for the synchronized
+       request to rise would never come, and the reload would hang with every write refused busy.
+     - serious, if the copy waited for a rise
+     - The core side copies on a level, not on a rise: on the first edge at which the synchronized request is
+       high and nothing is pending or acknowledged, and the pending flag is cleared by the reset. After a long
+       reset the copy comes on the first edge after the release. The specification and the interface said
+       "rises" and now give the level.
+     - ``test=core_reset_handshake``: a core reset of 100 ring cycles in which a reload opens, the ring reset
+       released 40 ring cycles before the core reset, and a core reset in each core cycle from 8 to 22 after a
+       write's last bit; RELOAD_BUSY read at the interface's bound, every register's value in the words. Each
+       case fails on a copy of the RTL whose core side waits for the rise.
+   * - EC2
+     - ``core_clk`` reaches the top's synchronizer about 2.3 ns after the clock pin at the slow corner, so a
+       release early in a cycle, timed at the pin, could be taken an edge early and make cycle 3 the first
+       accepted cycle.
+     - minor
+     - Every port budget, and the cycle count of the interface, refers to the clock at the block's registers
+       (mean arrival), and the top's synchronizer is clocked 0.08 ns (slow) and 0.06 ns (fast) after that mean.
+       A release within the budget therefore meets the next edge. The interface now says so.
+     - Flat timing of the port's bound at the slow and fast corners (``runs/eco2.rst``).
+   * - EC3
+     - The ``[frozen]`` exceptions name the removed inverters but not the three antenna diodes removed with them.
+     - minor
+     - None needed: the ``frozen`` check does not count antenna diodes and rejects an exception that matches no
+       change, which it did for the diodes in the first trial.
+     - ``frozen`` in the trial sign-off of the top.
+   * - EC4
+     - The strip's core reset pin is still an asynchronous input in the strip's own constraints, so its timing
+       view might give the top no check at the pin, and the new path would end unchecked.
+     - minor
+     - The strip's timing view carries a setup check of ``core_rst_n`` against ``core_clk`` (about 0.43 ns at the
+       slow corner), which the top's timing uses; flat timing times the whole path to the strips' synchronizers,
+       recovery and removal included.
+     - ``slack`` of the ECO'd top and flat timing (``runs/eco2.rst``).
