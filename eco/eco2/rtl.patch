@@ -91,6 +91,17 @@
      end
    end
  
+--- a/rtl/tpg_strip.sv
++++ b/rtl/tpg_strip.sv
+@@ -5,7 +5,7 @@
+ module tpg_strip (
+   input  logic        core_clk,
+   input  logic        ring_clk,
+-  // each raw reset feeds the release synchronizer as a reset and the assertion synchronizer as data
++  // each reset feeds the release synchronizer as a reset and the assertion synchronizer as data
+   /* verilator lint_off SYNCASYNCNET */
+   input  logic        core_rst_n,
+   input  logic        ring_rst_n,
 --- a/rtl/tpg_strip_control.sv
 +++ b/rtl/tpg_strip_control.sv
 @@ -19,8 +19,8 @@
