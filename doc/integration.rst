@@ -5,15 +5,34 @@ Waiheke-TPG is placed on the chip as one hard block, ``tpg_top``, with its four 
 inside. These notes give the chip team what it needs to place, power, clock, constrain and test the block. The
 ports' function, the ring protocol and the resets are specified in *Waiheke-TPG interface*.
 
-These notes hand over release 1.1: the strip of release 1.0 and the top after ECO 1. Unless a figure names
-another run, it comes from release 1.0's layout, top_route7 / strip_route6, both levels routed to GDS with
-the flow of commit 47590c8, and its sign-off figures from signoff6, the release run of release 1.0 (one
-``make signoff RELEASE=1`` from a clean checkout of commit 912c0cd). Where ECO 1 changed a figure of the top,
-section Release 1.1 gives it from signoff7, the release run of release 1.1: one ``make signoff RELEASE=1``
-from a clean checkout of commit c942775, which rebuilt release 1.0's layouts byte for byte, ran ECO 1 on the
-top and signed off the strip and the ECO'd top. Both releases gave SIGNOFF PASS at both levels under the
-sign-off command's release bars, with nothing pending and every one of the project's own checks passing. The
-weaknesses that remain are listed under "What was not checked" below.
+These notes describe release 1.2: the strip and the top after ECO 2, on release 1.1 (the strip of release
+1.0 and the top after ECO 1). Release 1.2 has not had its release run yet, so its figures below come from the
+trial runs of ``runs/eco2.rst`` and it is not signed off; release 1.1 is the signed-off hand-off until then
+(``make signoff RELEASE_SET=1.1``). Unless a figure names another run, it comes from release 1.0's layout,
+top_route7 / strip_route6, both levels routed to GDS with the flow of commit 47590c8, and its sign-off figures
+from signoff6, the release run of release 1.0 (one ``make signoff RELEASE=1`` from a clean checkout of commit
+912c0cd). Where ECO 1 changed a figure of the top, section Release 1.1 gives it from signoff7, the release run
+of release 1.1: one ``make signoff RELEASE=1`` from a clean checkout of commit c942775, which rebuilt release
+1.0's layouts byte for byte, ran ECO 1 on the top and signed off the strip and the ECO'd top. Both releases gave
+SIGNOFF PASS at both levels under the sign-off command's release bars, with nothing pending and every one of
+the project's own checks passing. Section Release 1.2 gives what ECO 2 changes. The weaknesses that remain are
+listed under "What was not checked" below.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 2 (*ECO 2: one core-reset release, and transfers that keep their
+acknowledge*). The top's synchronized core reset drives the strips' ``core_rst_n`` pins, so the whole block
+leaves the core reset on one edge, and the first strobe and ``bcr`` after a core reset are accepted in cycle 4
+(cycle 2 in releases 1.0 and 1.1). The ring nodes' transfers keep their acknowledge through a core reset. The
+top's constraint bounds ``core_rst_n`` at one core period, which the port now meets with 0.84 ns to spare,
+since it reaches only the top's synchronizer at the left edge.
+
+In the hand-off views of release 1.2 (``make views``, in ``build/eco2/views``) the strip's LEF, Liberty views
+and SDC are byte for byte release 1.0's, and its GDS, netlists and SPEF change by one tie cell. The top's LEF
+is byte for byte release 1.1's; its GDS, netlists, SPEF, Liberty views and SDC change (the SDC's bound on
+``core_rst_n`` is 8.333 ns, was 16.666 ns). Chain 17 holds 548 flops (546 before), so a full scan load still
+takes 551 shift cycles, set by chain 16.
 
 Release 1.1
 -----------

@@ -45,7 +45,7 @@ Port                   Dir   Width  Meaning
 =====================  ====  =====  ==============================================================
 ``core_clk``           in    1
 ``ring_clk``           in    1
-``core_rst_n``         in    1      raw core reset; the strip synchronizes its own
+``core_rst_n``         in    1      the top's synchronized core reset; the strip synchronizes it again
 ``ring_rst_n``         in    1      raw ring reset; the strip synchronizes its own
 ``sample_data``        in    52     the strip's four channels, channel j in bits 13j+12 to 13j
 ``sample_strobe``      in    1

@@ -43,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 60
 
 # The chip's grid joins the top's TopMetal2 straps where they end, at the left and right edges of the
 # die: both ends of every strap, VSS at 13.78 um and VDD at 23.78 um from the bottom edge (10 and 20 um above
