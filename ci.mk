@@ -15,8 +15,9 @@ FUNCTION_CORES_STRIP := 7
         ci-early-strip ci-early-top ci-early-eco1 ci-early-strip-eco2 ci-early-eco2
 
 # A side-by-side step writes its output and its exit status to files, which are printed once both have
-# ended. A step that leaves no status has not run, and counts as failed.
-ci:
+# ended. A step that leaves no status has not run, and counts as failed. The patched copy that both function
+# steps read is made first, so that they never write it at the same time.
+ci: eco2-source
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
 	echo "ci: $(CI_SIDE_BY_SIDE) side by side"; \
 	for step in $(CI_SIDE_BY_SIDE); do \
