@@ -29,13 +29,19 @@ top_route7     top    GDS, signoff6   +0.682       0       +0.089       0       
 eco1 round 3   top    ECO, GDS        +0.024       0       +0.060       n/a       0 (router)        n/r
 eco1           top    ECO, GDS,       +0.183       0       +0.061       n/a       0 router, 0 deck  237,717
                       signoff7
+eco2           strip  ECO, GDS,       +0.913       0       +0.087       n/a       0 router, 0 deck  283,339
+                      trial
+eco2           top    ECO, GDS,       +0.183       0       +0.061       n/a       0 router          237,786
+                      trial
 =============  =====  ==============  ===========  ======  ===========  ========  ================  =========
 
 n/r: not recorded by that run. top_route5's overflow is that of the run before and after the grid change
 (``top_route5.rst``), top_route6's that of the run before and after the Metal3 adjustment (``route6.rst``).
 The eco1 rows are ECO 1 on top_route7, with the sign-off's timing of round 3's layout (eco1_try2) and of the
 kept one (eco1_record, the trial sign-off eco1_signoff1 and the release run signoff7); an ECO's incremental
-route has no overflow of its own to report. top_route1 reached global routing with 83 tracks of overflow and, after
+route has no overflow of its own to report. The eco2 rows are ECO 2 on strip_route6 and on eco1, with the
+sign-off's timing from the partial trial runs of ``eco2.rst`` (the strip's DRC count from its deck run there;
+the top's deck run had not ended when the row was written). top_route1 reached global routing with 83 tracks of overflow and, after
 the change of guides and layer adjustments, routed globally with none, then failed detailed routing.
 
 Records of the runs that decided something:

@@ -16,6 +16,23 @@ tpg_strip,setup_slack_ns,0.913041
 tpg_strip,synth_cells,17052
 tpg_strip,timed_endpoints,9111
 tpg_strip,wire_length_um,873441
+tpg_strip_eco2,bench_cycles_per_word,3
+tpg_strip_eco2,bench_latency_cycles,14
+tpg_strip_eco2,bench_workload_end_ns,940237
+tpg_strip_eco2,bench_workload_start_ns,931114
+tpg_strip_eco2,cell_area_um2,283339
+tpg_strip_eco2,core_area_um2,855323
+tpg_strip_eco2,die_area_um2,1.04219e+06
+tpg_strip_eco2,excepted_endpoints,2186
+tpg_strip_eco2,exceptions,12
+tpg_strip_eco2,hold_slack_ns,0.086782
+tpg_strip_eco2,max_delays_ns,148.333
+tpg_strip_eco2,period_ns,8.333
+tpg_strip_eco2,power_mw,22.8676
+tpg_strip_eco2,setup_slack_ns,0.913041
+tpg_strip_eco2,synth_cells,17013
+tpg_strip_eco2,timed_endpoints,9105
+tpg_strip_eco2,wire_length_um,873460
 tpg_top,bench_cycles_per_word,3
 tpg_top,bench_latency_cycles,14
 tpg_top,bench_workload_end_ns,940237
@@ -52,3 +69,7 @@ tpg_top_eco1,setup_slack_ns,0.1827
 tpg_top_eco1,synth_cells,14475
 tpg_top_eco1,timed_endpoints,7139
 tpg_top_eco1,wire_length_um,1.62654e+06
+tpg_top_eco2,bench_cycles_per_word,3
+tpg_top_eco2,bench_latency_cycles,14
+tpg_top_eco2,bench_workload_end_ns,940237
+tpg_top_eco2,bench_workload_start_ns,931114

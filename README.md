@@ -9,6 +9,16 @@ multipliers, two coefficient banks of two 512x32 SRAMs each), placed four times,
 
 ![Routed top of release 1.1 (ECO 1 on top_route7; picture of the eco1 build, whose GDS signoff7 rebuilt byte for byte): four strips over the band of top logic, the sample bus entering from the bottom edge under each strip and the trigger bus at the right end](runs/pictures/tpg_top_eco1_eco1.jpg)
 
+**Release 1.2 is in progress and not signed off.** It is release 1.1 with ECO 2: the top's synchronized
+core reset now drives the strips' reset pins, so the whole block leaves a core reset on one edge and takes its
+first strobe and `bcr` in cycle 4 after the release; the ring nodes' transfers keep their acknowledge through a
+core reset, so every transfer makes the full round trip; and the top bounds `core_rst_n` at one core period
+again. Both levels are changed by ECOs on their released routed databases, after a check that those rebuilt
+byte for byte (`eco/eco2/`, plan in `doc/eco2.rst`, record in `runs/eco2.rst`), and sign off as
+`tpg_strip_eco2` and `tpg_top_eco2`. Trial runs of the sign-off command on the working tree passed every check
+that they ran (section Release 1.2 below); the release run, one `make signoff RELEASE=1` from a clean clone
+(about five hours), has not run yet. `make signoff` now builds and signs off release 1.2.
+
 **Release 1.1 is commit c942775.** One `make signoff RELEASE=1` from a clean clone of it (run signoff7,
 `runs/signoff7.rst`, 11:27 to 16:27, 5 h 0 min) gave **SIGNOFF PASS** for the strip `tpg_strip` and for the
 ECO'd top `tpg_top_eco1` under the sign-off command's release bars, with `frozen`, `equiv` and `lock` among
@@ -17,13 +27,14 @@ through its own verdict check. Release 1.1 is release 1.0 with ECO 1, which adds
 `SPIKE_FRACTION`: spikes flagged, their energy kept) to the routed top as a functional ECO. The strip is
 unchanged. The ECO's RTL, model and testbench are patches in `eco/eco1/` on a copy of the frozen sources,
 the ECO stage edits release 1.0's routed top after checking that it rebuilt byte for byte, and the ECO'd top
-signs off as the level `tpg_top_eco1` (plan in `doc/eco1.rst`, record in `runs/eco1.rst`).
+signs off as the level `tpg_top_eco1` (plan in `doc/eco1.rst`, record in `runs/eco1.rst`). Rebuild and
+sign it off with `make signoff RELEASE_SET=1.1`.
 
 **Release 1.0 is commit 912c0cd** (run signoff6, `runs/signoff6.rst`, 5 h 28 min, SIGNOFF PASS at both
 levels under the release bars). Rebuild and sign it off with `make signoff RELEASE_SET=1.0` from a clean
 clone of that commit or of any later one.
 
-## Targets and results
+## Targets and results of release 1.1
 
 Every figure comes from signoff7 (`runs/signoff7.rst`) unless a row says otherwise: one `make signoff
 RELEASE=1` from a clean clone of commit c942775, with `build/` empty. It rebuilt both levels of release 1.0
@@ -57,10 +68,34 @@ checks. Everything is the sign-off command's figure unless a row names one of th
 | Coverage of the RTL | 90% of lines and branches | strip 100% and 99.3%; top (patched copy) 100% and 99.6% | signoff7 |
 | Mutants | 26 of 30 and 14 of 20 | strip 27 and 19; top (patched copy) 28 and 19; CI draws strip 27 and 19, top 28 and 19 | signoff7; ci_mutants |
 
+## Release 1.2 (trial runs)
+
+Release 1.2's figures so far come from partial runs of the sign-off command on the layouts of the working tree
+(commits d881189 to fb75f40, 2026-12-27 and 28), which `runs/eco2.rst` lists; its release run has not run.
+
+| Item | Result | Run |
+|---|---|---|
+| Strip, every check but the bench's | 23 passed, `rtl` (5,159 s), `equiv`, `frozen`, `drc`, `lvs` among them | trial_strip_eco2, tpg_strip_eco2 |
+| Strip, bench, coverage, mutants, gatesim, power, drop | passed: 11 runs (50 s), lines 100%, branches 98.6%, mutants 26 of 30 and 19 of 20, 22.87 mW, static drop 0.024% (VDD) and 0.026% (VSS) | rec_strip_bench |
+| Top, every check but the bench's and power | 19 passed in trial_top_eco2, `rtl` in trial_top_eco2_decks (2,857 s); `drc` and `lvs` running in tpg_top_eco2 | trial_top_eco2, tpg_top_eco2 |
+| Top, bench, coverage, mutants, gatesim | passed: 12 runs (51 s), lines 100%, branches 99.2%, mutants 28 of 30 and 19 of 20 | rec_top_bench |
+| Setup, func, slow / typ / fast (top) | +0.183 / +1.934 / +2.666 ns (release 1.1: +0.183 / +2.239 / +2.861) | trial_top_eco2 |
+| Hold, both modes, slow / typ / fast (top) | +0.210 / +0.116 / +0.061 ns, as release 1.1 | trial_top_eco2 |
+| Strip setup and hold | +0.913 and +0.087 ns, as release 1.0 | tpg_strip_eco2 |
+| Size of ECO 2 | strip 1 cell added, 2 nets rerouted; top 8 added, 6 removed, 0 moved or resized, 46 nets rerouted | trial runs' `frozen` |
+| `core_rst_n` port to the top's synchronizer, bound of one period | +0.837 ns (slow), our own extraction | flat timing in runs/eco2.rst |
+| Skew test (one strip's reset pin 2.5 ns late) | passes on release 1.2's RTL and final netlists, fails on release 1.1's RTL | own check `check-first-access-skew` |
+
 ## Status
 
 What is closed:
 
+- ECO 2's design work for release 1.2: the RTL, constraint and testbench patches in `eco/eco2/`, the ECO
+  stage on both released routed levels (after their hash check), the sign-off configurations
+  `tpg_strip_eco2` and `tpg_top_eco2` on the locked limits, the specification, interface, integration notes,
+  plan (`doc/eco2.rst`) and design review (section ECO 2, EC1 to EC4), and a test of each fault that fails on
+  release 1.1 (`runs/eco2.rst`). `make signoff` builds and signs off release 1.2; `make views` writes its
+  hand-off set into `build/eco2/views`, and `make check-views` passes on it.
 - Release 1.1 (commit c942775, run signoff7): SIGNOFF PASS for `tpg_strip` and `tpg_top_eco1` under the
   release bars, `lock`, `frozen` and `equiv` among the passed checks, nothing pending, every own check
   passing, the hand-off views of release 1.1 built and checked (`runs/signoff7.rst`, manifest copy
@@ -93,11 +128,27 @@ What is closed:
   `build/views` with a manifest, and checks it. The parasitics are one nominal extraction a level,
   `LEVEL.nominal.spef`; the sign-off times its slow and fast corners on that extraction with the wire
   capacitance scaled by 1.12 and 0.88 (`runs/rc_corners.rst`).
-- CI runs the strip's and the ECO'd top's bench, coverage and mutant draws side by side, the lock check of
+- CI runs release 1.2's ECO'd strip's and top's bench, coverage and mutant draws side by side, the lock check of
   every configuration, the strip's flow gate with its equivalence proof, and the early sign-off of the placed
-  strip and top and of the ECO'd top's synthesized netlist: `ci: 7 passed, 0 failed` in 15 minutes on a clean
-  clone of 20ce83f with an empty HOME (ECO'd top's function step 763 s, the strip's 488 s, side by side).
-  Later commits change documents and run records alone.
+  strip and top and of the ECO'd levels' synthesized netlists: `ci: 9 passed, 0 failed` in 23 minutes on a
+  clean clone of 292889b with an empty HOME (the ECO'd top's function step 1,249 s, the strip's 1,105 s,
+  side by side). Later commits change documents, run records and recorded figures alone.
+
+What is open for release 1.2:
+
+- Its release run, one `make signoff RELEASE=1` from a clean clone (about five hours), has not run, so
+  release 1.2 is not signed off. The trial runs covered every check of both levels but `levels`, and the
+  top's `power` and `ir`, which need the strip's whole run; the top's DRC and LVS were still running in
+  tpg_top_eco2 when this was written (`runs/eco2.rst`).
+- `first_access_skew`, the test of the first fault, reaches into the design to delay one strip's reset pin,
+  which the sign-off's bench rules forbid, so it runs as the own check `check-first-access-skew` (on the RTL
+  and the final netlists) rather than in the sign-off's bench.
+- The bench runs take 50 s (strip) and 51 s (top) under the sign-off, over its advised 40 s; case c of
+  `core_reset_handshake` sweeps its reset over cycles taken from the interface's rule; the strip's mutant
+  draw has one new survivor (15, the ring request without its reset) with a written reason and no test.
+- The top keeps release 1.1's setup slack (+0.183 ns) and hold (+0.061 ns); shift-mode setup fell from
+  +14.32 to +10.43 ns, since in scan shift the raw reset now runs through the synchronized reset's tree to
+  the strips.
 
 What is open (weaknesses of releases 1.0 and 1.1; see `runs/`):
 
@@ -143,11 +194,12 @@ What is open (weaknesses of releases 1.0 and 1.1; see `runs/`):
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | CI: installs what it needs and runs `make ci` |
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the ECO'd top (on the patched copy) and of the strip, side by side on 8 and 7 cores, the lock check of the released top, then the strip's flow gate (through scan stitching, gate checks, equivalence of the stitched netlist with the RTL, floorplan and scan check), and the early sign-off of the placed strip and top and of the ECO'd top's synthesized netlist; ends with `ci: N passed, N failed` |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of release 1.2's ECO'd top and strip (on the patched copy), side by side on 8 and 7 cores, the lock check of the released top, then the strip's flow gate (through scan stitching, gate checks, equivalence of the stitched netlist with the RTL, floorplan and scan check), and the early sign-off of the placed strip and top and of the ECO'd levels' synthesized netlists; ends with `ci: N passed, N failed` (9 passed, 0 failed in 23 min on a clean clone of 292889b) |
 | `make all` | synthesis and layout of both levels through placement |
-| `make views` | the hand-off set of both levels in `build/views` (GDS, LEF, Liberty at slow, typ and fast, one nominal SPEF, netlists with and without supplies, SDC of each mode) with `MANIFEST.tsv`, then their checks (`make check-views`) |
+| `make views` | the hand-off set of both levels of the release (GDS, LEF, Liberty at slow, typ and fast, one nominal SPEF, netlists with and without supplies, SDC of each mode) with `MANIFEST.tsv`, then their checks (`make check-views`); release 1.2's in `build/eco2/views`, release 1.1's and 1.0's (`RELEASE_SET=1.1`, `1.0`) in `build/views` |
+| `make eco2-gds` | ECO 2: the patched copy (`make eco2-source`), the start hash checks, the ECO stage on the rebuilt routed strip of release 1.0 (`make eco2-strip`) and its views (`make eco2-strip-views`), the synthesis of the copy, and the ECO stage on the routed top of release 1.1 with its GDS, into `build/eco2` |
 | `make eco1` | ECO 1 on the rebuilt routed top: the patched copy (`make eco1-source`), its synthesis, the start's hash check, the patch (`eco/eco1/patch.py`) and the ECO stage, into `build/eco1`; `make eco1-gds` its GDS |
-| `make signoff` | every level from a clean checkout to GDS, ECO 1 on the top and the hand-off views of release 1.1, then the sign-off of the strip and of the ECO'd top `tpg_top_eco1` (in that order, since the top reads the strip's run) and the project's own checks on those layouts, and fails unless both give SIGNOFF PASS and every own check passes; `RELEASE_SET=1.0` builds, hands over and signs off release 1.0's strip and top instead; `RELEASE=1` adds the command's release bars and `RECORD=1` writes the runs' figures into `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS, ECO 1 and ECO 2 and the hand-off views of release 1.2, then the sign-off of the ECO'd strip `tpg_strip_eco2` and of the ECO'd top `tpg_top_eco2` (in that order, since the top reads the strip's run) and the project's own checks on those layouts (with `check-first-access-skew`), and fails unless both give SIGNOFF PASS and every own check passes; `RELEASE_SET=1.1` and `RELEASE_SET=1.0` build, hand over and sign off those releases instead; `RELEASE=1` adds the command's release bars and `RECORD=1` writes the runs' figures into `runs/signoff.csv` |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) before the first build.
 The flow needs the installed sign-off command `signoff` (version 1.6d), OpenROAD, Verilator and the IHP SG13G2
@@ -159,16 +211,16 @@ clocking, constraining and testing the block are in `doc/integration.rst`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), ECO 1's plan (`eco1.rst`), design review table (`design_review.rst`), integration notes for the chip team (`integration.rst`, with the pin tables that `make pin-table` generates) |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), ECO 1's and ECO 2's plans (`eco1.rst`, `eco2.rst`), design review table (`design_review.rst`), integration notes for the chip team (`integration.rst`, with the pin tables that `make pin-table` generates) |
 | `rtl/` | SystemVerilog, one module per file; `tpg_pkg.sv` holds `N_MUL` (release 1.0, frozen) |
-| `eco/` | ECO 1: RTL, model and testbench patches, the patch script, the ECO stage and its make include |
+| `eco/` | ECO 1: RTL, model and testbench patches, the patch script, the ECO stage and its make include; ECO 2: RTL, constraint and testbench patches, the ECO stage with each level's edits, the start hashes and its make include |
 | `model/` | the reference model that the testbench uses |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | technology set-up and one Tcl script per layout stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks, the pin-table generator and the clock-arrival report (`make clock-arrival`) |
-| `signoff/` | sign-off configurations, the specification's locked limits, and `pending` (empty at releases 1.0 and 1.1) |
+| `signoff/` | sign-off configurations, the specification's locked limits, and `pending` (empty at releases 1.0 and 1.1, and now) |
 | `designs/` | the design descriptions that the sign-off reads |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | inputs written for the project's own checks |
