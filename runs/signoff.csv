@@ -73,3 +73,16 @@ tpg_top_eco2,bench_cycles_per_word,3
 tpg_top_eco2,bench_latency_cycles,14
 tpg_top_eco2,bench_workload_end_ns,940237
 tpg_top_eco2,bench_workload_start_ns,931114
+tpg_top_eco2,cell_area_um2,237786
+tpg_top_eco2,core_area_um2,5.95347e+06
+tpg_top_eco2,die_area_um2,5.98421e+06
+tpg_top_eco2,excepted_endpoints,2294
+tpg_top_eco2,exceptions,12
+tpg_top_eco2,hold_slack_ns,0.061044
+tpg_top_eco2,max_delays_ns,148.333
+tpg_top_eco2,outline_aspect,2.50367
+tpg_top_eco2,period_ns,8.333
+tpg_top_eco2,setup_slack_ns,0.18251
+tpg_top_eco2,synth_cells,14322
+tpg_top_eco2,timed_endpoints,7139
+tpg_top_eco2,wire_length_um,1.62429e+06

@@ -109,7 +109,8 @@ What is closed:
 - RTL of every unit at full size (16 SRAMs, `N_MUL` = 13), frozen at 6cc52fb, with both outlines fixed and
   derived in the specification and held by the locked limits as goals. The reference model and the
   self-checking testbench pass all ten bench runs of release 1.0, with every trigger word compared cycle by
-  cycle, and all twelve runs on ECO 1's patched copy.
+  cycle, all twelve runs on ECO 1's patched copy, and the twelve runs of release 1.2's top and eleven of its strip
+  (rec_top_bench, rec_strip_bench).
 - Constraints by mode, the technology set-up without the withdrawn 512x64 SRAM (the build fails on any
   instance of it), and the flow from synthesis to GDS at both levels, with scan, clock trees, routing, ECO and
   both levels' hand-off views. Both levels route with no overflow and no router marker.
