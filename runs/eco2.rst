@@ -186,6 +186,14 @@ failed both function steps, because each rebuilt the patched copy at the same ti
 other's files); CI now makes the copy first. The synthesized netlists of both ECO'd levels in that clone were
 byte for byte those of the working tree.
 
+Rebuild
+-------
+
+The same clean clone of 292889b then ran ``make view-files``: it rebuilt release 1.0's strip and release 1.1's
+top byte for byte (both start checks ``OK``), and ECO 2 gave the same strip and top DEF and GDS as the working
+tree (SHA-256: strip DEF ``5e77be81…``, GDS ``8f307d8d…``; top DEF ``f28a216b…``, GDS ``17846b42…``), with the
+same Liberty and LEF views.
+
 What is open
 ------------
 
