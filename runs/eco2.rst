@@ -161,9 +161,9 @@ bench                        15 of 15 items, 11 runs, 50 s of runs   16 of 16 it
 coverage                     lines 100%, branches 98.6%              lines 100%, branches 99.2%
 mutants                      26 of 30 (86.7%), 19 of 20              28 of 30 (3 equivalent), 19 of 20
 gatesim                      22 of 22 items                          24 of 24 items
-power                        22.87 mW (release 1.0: 22.87 mW)        not yet run (needs the strip's whole
-                                                                     run)
-ir                           0.024% (VDD), 0.026% (VSS)              not yet run
+power                        22.87 mW (release 1.0: 22.87 mW)        102.23 mW with the four strips
+                                                                     (rec_top_power)
+ir                           0.024% (VDD), 0.026% (VSS)              0.257% (VDD), 0.244% (VSS)
 ===========================  ======================================  ======================================
 
 The top's survivors are release 1.1's (2, 23 and 96, ``mutants1.rst``). The strip's are its release 1.0
@@ -175,6 +175,46 @@ starts at a random value, and a stray transfer can only apply a word while both 
 register, or write a coefficient word, which is undefined at power-up until the host writes it. We found no
 behaviour at the ports, within the interface's rules, that a test could check. The draw differs from release
 1.1's because the draw follows the RTL's text.
+
+The strip's whole run (tpg_strip_eco2_whole, ``signoff run signoff/tpg_strip_eco2.toml --record -j 8`` on the
+working tree at fddf7cf, 02:12 to 03:54, without the release bars) gave SIGNOFF PASS, with ``--record``
+writing its 17 figures unchanged::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    7 of 7 items passed, 11 s
+    PASS  antenna      1 of 1 items passed, 22 s
+    PASS  placement    3 of 3 items passed, 23 s
+    PASS  grid         7 of 7 items passed, 30 s
+    PASS  parasitics   3 of 3 items passed, 31 s
+    PASS  crossings    7 of 7 items passed, 31 s
+    PASS  corners      12 of 12 items passed, 32 s
+    PASS  slack        39 of 39 items passed, 33 s
+    PASS  electrical   19 of 19 items passed, 33 s
+    PASS  frozen       6 of 6 items passed, 60 s
+    PASS  equiv        6 of 6 items passed, 488 s
+    PASS  routing      6 of 6 items passed, 553 s
+    PASS  macros       7 of 7 items passed, 554 s
+    PASS  lvs          10 of 10 items passed, 568 s
+    PASS  clocks       16 of 16 items passed, 924 s
+    PASS  constrained  19 of 19 items passed, 924 s
+    PASS  sdc          21 of 21 items passed, 924 s
+    PASS  exceptions   3 of 3 items passed, 924 s
+    PASS  bench        15 of 15 items passed, 1003 s
+    PASS  drc          3 of 3 items passed, 1423 s
+    PASS  power        4 of 4 items passed, 1437 s
+    PASS  coverage     3 of 3 items passed, 1453 s
+    PASS  ir           2 of 2 items passed, 1491 s
+    PASS  gatesim      22 of 22 items passed, 1616 s
+    PASS  mutants      2 of 2 items passed, 1766 s
+    PASS  rtl          7 of 7 items passed, 5776 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tpg_strip_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
 
 CI
 --
@@ -200,7 +240,14 @@ What is open
 - Release 1.2's release run, one ``make signoff RELEASE=1`` from a clean clone, has not run, so release 1.2 is
   not signed off. The trial runs above were partial runs of the sign-off command on the working tree; the
   ``levels`` check, which needs the strip's whole run, did not run at all.
-- The top's ``power`` and ``ir`` need the strip's whole run too, and had not run when this record was written.
+- The top's ``power`` and ``ir`` count each strip at its own whole run's power. The strip's whole run
+  (tpg_strip_eco2_whole, ``--record``, 8 jobs) gave SIGNOFF PASS, 30 passed (rtl 5,776 s), record written, and the top's power run
+  (rec_top_power) read it through a copy of the top's configuration whose strip report pointed there, since
+  the configured folder held the top's deck run's partial strip report. A first power run against the
+  strip's partial report counted the strips at nothing (10.76 mW) and was not kept.
+- The top's DRC and LVS trial (tpg_top_eco2) had run for over three hours, most of it in the command's own
+  process, and had not ended at this commit; it was paused for 45 minutes while memory was short (the
+  machine's 47 GB held it at 32 GB and the strip's whole run at 14 GB).
 - The bench runs take 50 s (strip) and 51 s (top) under the sign-off, over the 40 s that it advises.
 - ``first_access_skew`` runs outside the sign-off's bench (it reaches into the design), as an own check.
 - Case c of ``core_reset_handshake`` sweeps the reset's start over core cycles 8 to 22 after a write's last

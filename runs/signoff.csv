@@ -82,6 +82,7 @@ tpg_top_eco2,hold_slack_ns,0.061044
 tpg_top_eco2,max_delays_ns,148.333
 tpg_top_eco2,outline_aspect,2.50367
 tpg_top_eco2,period_ns,8.333
+tpg_top_eco2,power_mw,102.231
 tpg_top_eco2,setup_slack_ns,0.18251
 tpg_top_eco2,synth_cells,14322
 tpg_top_eco2,timed_endpoints,7139

@@ -77,10 +77,12 @@ Release 1.2's figures so far come from partial runs of the sign-off command on t
 |---|---|---|
 | Strip, every check but the bench's | 23 passed, `rtl` (5,159 s), `equiv`, `frozen`, `drc`, `lvs` among them | trial_strip_eco2, tpg_strip_eco2 |
 | Strip, bench, coverage, mutants, gatesim, power, drop | passed: 11 runs (50 s), lines 100%, branches 98.6%, mutants 26 of 30 and 19 of 20, 22.87 mW, static drop 0.024% (VDD) and 0.026% (VSS) | rec_strip_bench |
-| Top, every check but the bench's and power | 19 passed in trial_top_eco2, `rtl` in trial_top_eco2_decks (2,857 s); `drc` and `lvs` running in tpg_top_eco2 | trial_top_eco2, tpg_top_eco2 |
+| Top, every check but the bench's, the decks and power | 19 passed in trial_top_eco2, `rtl` in trial_top_eco2_decks (2,857 s); `drc` and `lvs` not judged: the run tpg_top_eco2 had not finished them at this commit | trial_top_eco2, tpg_top_eco2 |
 | Top, bench, coverage, mutants, gatesim | passed: 12 runs (51 s), lines 100%, branches 99.2%, mutants 28 of 30 and 19 of 20 | rec_top_bench |
 | Setup, func, slow / typ / fast (top) | +0.183 / +1.934 / +2.666 ns (release 1.1: +0.183 / +2.239 / +2.861) | trial_top_eco2 |
 | Hold, both modes, slow / typ / fast (top) | +0.210 / +0.116 / +0.061 ns, as release 1.1 | trial_top_eco2 |
+| Strip, whole run | SIGNOFF PASS, 30 passed (rtl 5,776 s), record written | tpg_strip_eco2_whole |
+| Top power and static drop, with the strips at that run's power | 102.23 mW; 0.257% (VDD), 0.244% (VSS) (release 1.1: 102.24 mW, 0.257%, 0.244%) | rec_top_power |
 | Strip setup and hold | +0.913 and +0.087 ns, as release 1.0 | tpg_strip_eco2 |
 | Size of ECO 2 | strip 1 cell added, 2 nets rerouted; top 8 added, 6 removed, 0 moved or resized, 46 nets rerouted | trial runs' `frozen` |
 | `core_rst_n` port to the top's synchronizer, bound of one period | +0.837 ns (slow), our own extraction | flat timing in runs/eco2.rst |
@@ -138,9 +140,8 @@ What is closed:
 What is open for release 1.2:
 
 - Its release run, one `make signoff RELEASE=1` from a clean clone (about five hours), has not run, so
-  release 1.2 is not signed off. The trial runs covered every check of both levels but `levels`, and the
-  top's `power` and `ir`, which need the strip's whole run; the top's DRC and LVS were still running in
-  tpg_top_eco2 when this was written (`runs/eco2.rst`).
+  release 1.2 is not signed off. The trial runs covered every check of both levels but the top's `levels`
+  and its DRC and LVS, which the run tpg_top_eco2 had not finished when this was written (`runs/eco2.rst`).
 - `first_access_skew`, the test of the first fault, reaches into the design to delay one strip's reset pin,
   which the sign-off's bench rules forbid, so it runs as the own check `check-first-access-skew` (on the RTL
   and the final netlists) rather than in the sign-off's bench.
