@@ -245,9 +245,11 @@ What is open
   (rec_top_power) read it through a copy of the top's configuration whose strip report pointed there, since
   the configured folder held the top's deck run's partial strip report. A first power run against the
   strip's partial report counted the strips at nothing (10.76 mW) and was not kept.
-- The top's DRC and LVS trial (tpg_top_eco2) had run for over three hours, most of it in the command's own
-  process, and had not ended at this commit; it was paused for 45 minutes while memory was short (the
-  machine's 47 GB held it at 32 GB and the strip's whole run at 14 GB).
+- The top's DRC and LVS trial (tpg_top_eco2) had not ended after four hours (00:13 to 04:13), all of it in the
+  command's own process on one core with its ``drc`` folder still empty; it was paused for 49 minutes while
+  memory was short (it held 32 GB then, and the strip's whole run 14 GB), and its process had grown to 44 GB
+  of the machine's 47 GB when the session ended. signoff7 peaked at 43 GB of used memory for a whole run of
+  the ECO 1 top, so the release run of release 1.2 must run alone on the machine.
 - The bench runs take 50 s (strip) and 51 s (top) under the sign-off, over the 40 s that it advises.
 - ``first_access_skew`` runs outside the sign-off's bench (it reaches into the design), as an own check.
 - Case c of ``core_reset_handshake`` sweeps the reset's start over core cycles 8 to 22 after a write's last

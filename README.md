@@ -141,7 +141,8 @@ What is open for release 1.2:
 
 - Its release run, one `make signoff RELEASE=1` from a clean clone (about five hours), has not run, so
   release 1.2 is not signed off. The trial runs covered every check of both levels but the top's `levels`
-  and its DRC and LVS, which the run tpg_top_eco2 had not finished when this was written (`runs/eco2.rst`).
+  and its DRC and LVS, which the run tpg_top_eco2 had not finished after four hours, its process at 44 GB of
+  the machine's 47 GB (`runs/eco2.rst`); the release run must have the machine to itself.
 - `first_access_skew`, the test of the first fault, reaches into the design to delay one strip's reset pin,
   which the sign-off's bench rules forbid, so it runs as the own check `check-first-access-skew` (on the RTL
   and the final netlists) rather than in the sign-off's bench.
