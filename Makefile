@@ -252,12 +252,14 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 .PHONY: signoff layouts
+# The ECO'd strip's sign-off reads the patched copy's synthesis, which the strip's ECO stage does not need,
+# so release 1.2 builds it here.
 layouts:
 	$(MAKE) gds-strip
 	$(MAKE) abstract-strip
 	$(MAKE) gds-top
 	$(if $(filter 1.1 1.2,$(RELEASE_SET)),$(MAKE) eco1-gds)
-	$(if $(filter 1.2,$(RELEASE_SET)),$(MAKE) eco2-strip eco2-strip-views eco2-gds)
+	$(if $(filter 1.2,$(RELEASE_SET)),$(MAKE) eco2-synth-strip eco2-strip eco2-strip-views eco2-gds)
 
 # The sign-off runs stand on a line of their own, without $(MAKE), so that make -n prints them and runs
 # nothing.
