@@ -71,6 +71,9 @@ Records of the runs that decided something:
   release 1.0's layouts byte for byte and ran ECO 1 on the top: SIGNOFF PASS for the strip and the ECO'd
   top under the release bars, ``lock``, ``frozen`` and ``equiv`` among the passed checks, every own check
   passing, the views of release 1.1 built and checked (manifest copy ``signoff7_manifest.tsv``).
+- ``signoff8.rst``: release 1.2's first release run, from a clean clone of 4843bdd: both ECO'd levels rebuilt
+  byte for byte, the strip's sign-off failed for want of the patched copy's synthesized strip, which
+  ``make layouts`` did not build (fixed in 285483b), and the machine's shutdown cut off the top's.
 - ``eco1.rst``: ECO 1 on the routed top of release 1.0: the patch method in five rounds, the patch, the ECO
   stage, the size goals, the equivalence proof and the testbench on the patched copy.
 - ``rc_corners.rst``: what the sign-off does with wire RC at each corner, and the capacitance per micron of
