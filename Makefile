@@ -48,7 +48,7 @@ TOP_SIGNOFF := tpg_top_eco2
 TOP_FINAL := $(ECO2_TOP)
 TOP_CONSTRAINTS := $(ECO2)/src/constraints
 HANDOFF := $(ECO2)/views
-RELEASE_DESCRIPTION := 1.2: tpg_strip and tpg_top after ECO 1 and ECO 2 (one core-reset release, transfers keep their acknowledge)
+RELEASE_DESCRIPTION := 1.2: tpg_strip and tpg_top after ECO 1 and ECO 2 (one core-reset release, transfers keep their acknowledge, pending flag on the data-path reset)
 else
 $(error RELEASE_SET is 1.0, 1.1 or 1.2, not $(RELEASE_SET))
 endif

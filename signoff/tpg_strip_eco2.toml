@@ -9,8 +9,9 @@ synth = "build/eco2/tpg_strip/synth/tpg_strip.v"
 def = "build/eco2/tpg_strip/final.def"
 gds = "build/eco2/tpg_strip/final.gds"
 
-# The ECO changes the routed strip of release 1.0 and nothing else of it: it adds one tie cell, and the
-# node's request synchronizer and acknowledge take it on their reset pins.
+# The ECO changes the routed strip of release 1.0 and nothing else of it: it adds one tie cell, which the
+# node's request synchronizer and acknowledge take on their reset pins, and one AND gate by which the
+# data-path reset clears the node's pending flag.
 [frozen]
 start = "build/tpg_strip/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

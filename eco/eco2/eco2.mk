@@ -1,8 +1,9 @@
-# ECO 2: one core-reset release for the whole block, no stale acknowledge after a core reset, and the
-# core-reset bound of one period; on the routed strip of release 1.0 and the routed top of release 1.1
+# ECO 2: one core-reset release for the whole block, no stale acknowledge after a core reset, a pending flag
+# that the data-path reset clears too, and the core-reset bound of one period; on the routed strip of release
+# 1.0 and the routed top of release 1.1
 
 # ECO2, ECO2_SRC, ECO2_STRIP, ECO2_TOP and ECO2_STRIP_VIEWS are set in the Makefile.
-ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/constraints.patch $(wildcard eco/eco2/model.patch eco/eco2/tb.patch)
+ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/pending_flag.patch eco/eco2/constraints.patch $(wildcard eco/eco2/model.patch eco/eco2/tb.patch)
 ECO2_RTL_FILES = $(patsubst %,$(ECO2_SRC)/%,$(RTL_FILES))
 
 .PHONY: eco2-source eco2-synth-strip eco2-synth-top
@@ -16,7 +17,7 @@ $(ECO2_SRC)/applied: $(ECO1_PATCHES) $(ECO2_PATCHES) $(RTL_FILES) $(wildcard mod
 	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; done
 	touch $@
 
-$(ECO2)/rtl.list: eco/eco2/rtl.patch eco/eco1/rtl.patch $(RTL_FILES) | $(ECO2_SRC)/applied
+$(ECO2)/rtl.list: eco/eco2/rtl.patch eco/eco2/pending_flag.patch eco/eco1/rtl.patch $(RTL_FILES) | $(ECO2_SRC)/applied
 	printf '%s\n' $(ECO2_RTL_FILES) > $@
 
 # Synthesis of the patched copy, with the release's script. The strip's constraints are unchanged; the top

@@ -92,6 +92,67 @@ proc tie_reset_pins {tie_name flop_names} {
     }
 }
 
+# Nets of a signal's buffer tree, with their polarity, through buffers and inverters
+proc buffer_tree {root} {
+    set tree [dict create [$root getName] 0]
+    set queue [list $root 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net parity]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set next_parity $parity
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set next_parity [expr {1 - $parity}]
+            } else {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                set out_net [$output getNet]
+                if {[$output isOutputSignal] && $out_net ne "NULL" && ![dict exists $tree [$out_net getName]]} {
+                    dict set tree [$out_net getName] $next_parity
+                    lappend queue $out_net $next_parity
+                }
+            }
+        }
+    }
+    return $tree
+}
+
+# The net of a tree, of the root's own polarity, whose driver stands nearest to a point
+proc nearest_in_tree {tree point} {
+    set best ""
+    set best_distance ""
+    dict for {name parity} $tree {
+        if {$parity != 0} continue
+        set driver [[find_net $name] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set d [distance [center [$driver getInst]] $point]
+        if {$best eq "" || $d < $best_distance} {
+            set best $name
+            set best_distance $d
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# A flop that the data-path reset clears as well: an AND of its D input with that reset, beside the flop, on
+# the net of the reset's buffer tree, of the reset's polarity, whose driver stands nearest to it
+proc clear_on_data_path_reset {flop_name reset_mux_name prefix} {
+    set flop [find_inst $flop_name]
+    set d_pin [$flop findITerm D]
+    set d_net [$d_pin getNet]
+    lassign [center $flop] fx fy
+    set tree [buffer_tree [[[find_inst $reset_mux_name] findITerm X] getNet]]
+    lassign [nearest_in_tree $tree [list $fx $fy]] reset_name reset_distance
+    puts [format "eco2: %s from %s, driver %.1f um away" $flop_name $reset_name \
+        [expr {double($reset_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+    set gated [new_net ${prefix}_d]
+    add_cell sg13g2_and2_1 ${prefix}_gate $fx $fy [list A $d_net B [find_net $reset_name] X $gated]
+    move_pin $d_pin $gated
+}
+
 # Start placement, to lock it around the legalization and to count what moved
 set start_status {}
 foreach inst [$block getInsts] {

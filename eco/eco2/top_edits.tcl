@@ -1,56 +1,13 @@
-# Top: the strips take the synchronized core reset, the framer takes bcr two cycles later, and the node's
-# request synchronizer and acknowledge keep through a core reset
+# Top: the strips take the synchronized core reset, the framer takes bcr two cycles later, the node's
+# request synchronizer and acknowledge keep through a core reset, and its pending flag is cleared by the
+# data-path reset too
 
 tie_reset_pins eco2_transfer_tie {
     {u_config.u_transfer.u_request_sync.first_stage$_DFF_PN0_}
     {u_config.u_transfer.u_request_sync.q$_DFF_PN0_}
     {u_config.u_transfer.acknowledge$_DFFE_PN0P_}
 }
-
-# Nets of a signal's buffer tree, with their polarity, through buffers and inverters
-proc buffer_tree {root} {
-    set tree [dict create [$root getName] 0]
-    set queue [list $root 0]
-    while {[llength $queue]} {
-        set queue [lassign $queue net parity]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
-                set next_parity $parity
-            } elseif {[string match sg13g2_inv_* $master]} {
-                set next_parity [expr {1 - $parity}]
-            } else {
-                continue
-            }
-            foreach output [[$iterm getInst] getITerms] {
-                set out_net [$output getNet]
-                if {[$output isOutputSignal] && $out_net ne "NULL" && ![dict exists $tree [$out_net getName]]} {
-                    dict set tree [$out_net getName] $next_parity
-                    lappend queue $out_net $next_parity
-                }
-            }
-        }
-    }
-    return $tree
-}
-
-# The net of a tree, of the root's own polarity, whose driver stands nearest to a point
-proc nearest_in_tree {tree point} {
-    set best ""
-    set best_distance ""
-    dict for {name parity} $tree {
-        if {$parity != 0} continue
-        set driver [[find_net $name] getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set d [distance [center [$driver getInst]] $point]
-        if {$best eq "" || $d < $best_distance} {
-            set best $name
-            set best_distance $d
-        }
-    }
-    return [list $best $best_distance]
-}
+clear_on_data_path_reset {u_config.u_transfer.core_pending$_DFFE_PN0P_} u_core_reset_sync.u_srst_bypass eco2_pending
 
 set reset_mux [find_inst u_core_reset_sync.u_arst_bypass]
 set reset_tree [buffer_tree [[$reset_mux findITerm X] getNet]]
