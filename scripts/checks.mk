@@ -13,7 +13,7 @@ CHECK_CLOCK_TREE ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(CHECK_STAGE)),0,1)
 
 OWN_CHECKS := check-scan-shift check-reset-x check-flat-timing check-clock-trees check-power-grid \
               check-tm2-spacing check-macro-pin-resets check-floorplan-final \
-              $(if $(filter 1.2,$(RELEASE_SET)),check-first-access-skew)
+              $(if $(filter 1.2,$(RELEASE_SET)),check-first-access-skew check-data-path-reset-late)
 
 KIT_MODELS = $(dir $(filter %/sg13g2_stdcell.v,$(TECH_VERILOG)))sg13g2_udp.v $(TECH_VERILOG)
 model_words = $(foreach file,$(KIT_MODELS),--model $(file))
@@ -50,7 +50,8 @@ CHECK_NETLIST_tpg_strip ?= $(CHECKS)/tpg_strip/netlist.v
 CHECK_NETLIST_tpg_top ?= $(CHECKS)/tpg_top/netlist.v
 
 .PHONY: own-checks $(OWN_CHECKS) check-first-access-skew check-first-access-skew-rtl check-first-access-skew-final \
-        check-first-access-skew-fault check-scan-shift-strip check-scan-shift-top check-reset-x-strip check-reset-x-top \
+        check-first-access-skew-fault check-data-path-reset-late check-data-path-reset-late-rtl \
+        check-data-path-reset-late-final check-data-path-reset-late-fault check-scan-shift-strip check-scan-shift-top check-reset-x-strip check-reset-x-top \
         check-macro-pin-resets-synth check-macro-pin-resets-final check-floorplan-final-strip check-floorplan-final-top
 
 # Every check, and every run of a check, goes to its end whatever the others give, one at a time, since each
@@ -216,3 +217,43 @@ check-first-access-skew-fault: $(ECO2_SRC)/applied $(ECO1_SRC)/applied
 	$(call bench_simulate,$(SKEW_RUN)/fault,$(SKEW_WORDS) +first_access=2)
 	@if ( $(call skew_judge,$(SKEW_RUN)/fault,release 1.1's RTL) ); then echo "FAIL  the run passed on release 1.1"; exit 1; \
 	else echo "PASS  the run fails on release 1.1's RTL"; fi
+
+# The testbench's run data_path_reset_late gives the top's data-path reset a copy of its synchronizer's output
+# one edge late, and clears CORE_RESET_SEEN of the top node while a long core reset is held. It forces a net
+# inside the top, so it is built only with TPG_RESET_SKEW (and TPG_FLAT_TOP, which names that net in the
+# final netlist) and runs here. Seen to fail: make check-data-path-reset-late-fault runs it on the patched copy
+# without the pending flag's data-path reset (eco/eco2/pending_flag.patch), and passes only if the run fails
+# on the flag that the host cleared.
+LATE_RUN := $(CHECKS)/data_path_reset_late
+LATE_WORDS := +define+TPG_RESET_SKEW +test=data_path_reset_late
+LATE_MISS := CORE_RESET_SEEN 1 after the host cleared it
+# $(call late_judge,DIR,LABEL): passes only on exit 0 and the bench's own verdict
+late_judge = if [ "$$(cat $(1)/sim.status)" = 0 ] && grep -q "^BENCH PASS" $(1)/sim.log; then echo "PASS  data_path_reset_late on $(2)"; \
+	else grep -E "BENCH FAIL|mismatch|CORE_RESET_SEEN" $(1)/sim.log | head -5; echo "FAIL  data_path_reset_late on $(2), see $(1)/sim.log"; exit 1; fi
+check-data-path-reset-late:
+	$(SUBMAKE) check-data-path-reset-late-rtl check-data-path-reset-late-final
+check-data-path-reset-late-rtl: $(ECO2_SRC)/applied
+	mkdir -p $(LATE_RUN)/rtl
+	printf '%s\n' $(abspath $(KIT_MODELS) $(ECO2_RTL_FILES) $(SKEW_BENCH)) > $(LATE_RUN)/rtl/files.f
+	$(call bench_simulate,$(LATE_RUN)/rtl,$(LATE_WORDS))
+	@$(call late_judge,$(LATE_RUN)/rtl,the patched copy's RTL)
+check-data-path-reset-late-final: $(ECO2_SRC)/applied $(CHECK_NETLIST_tpg_top) $(CHECK_NETLIST_tpg_strip)
+	mkdir -p $(LATE_RUN)/final
+	printf '%s\n' $(abspath $(KIT_MODELS) $(CHECK_NETLIST_tpg_strip) $(CHECK_NETLIST_tpg_top) $(ECO2_SRC)/rtl/tpg_pkg.sv $(SKEW_BENCH)) > $(LATE_RUN)/final/files.f
+	$(call bench_simulate,$(LATE_RUN)/final,$(LATE_WORDS) +define+TPG_FLAT_TOP)
+	@$(call late_judge,$(LATE_RUN)/final,the final netlists)
+# the patched copy's RTL without the pending flag's data-path reset
+LATE_FAULT_SRC := $(ECO2)/src_without_pending_flag
+$(LATE_FAULT_SRC)/applied: $(ECO1_PATCHES) eco/eco2/rtl.patch $(RTL_FILES)
+	rm -rf $(LATE_FAULT_SRC)
+	mkdir -p $(LATE_FAULT_SRC)
+	cp -r rtl $(LATE_FAULT_SRC)/
+	for patch in eco/eco1/rtl.patch eco/eco2/rtl.patch; do patch -d $(LATE_FAULT_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; done
+	touch $@
+check-data-path-reset-late-fault: $(ECO2_SRC)/applied $(LATE_FAULT_SRC)/applied
+	mkdir -p $(LATE_RUN)/fault
+	printf '%s\n' $(abspath $(KIT_MODELS) $(patsubst %,$(LATE_FAULT_SRC)/%,$(RTL_FILES)) $(SKEW_BENCH)) > $(LATE_RUN)/fault/files.f
+	$(call bench_simulate,$(LATE_RUN)/fault,$(LATE_WORDS))
+	@if ( $(call late_judge,$(LATE_RUN)/fault,the RTL without the mend) ); then echo "FAIL  the run passed without the mend"; exit 1; \
+	elif grep -q "$(LATE_MISS)" $(LATE_RUN)/fault/sim.log; then echo "PASS  the run fails without the mend, on the cleared flag"; \
+	else echo "FAIL  the run failed without the mend, but not on the cleared flag"; exit 1; fi

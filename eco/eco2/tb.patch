@@ -320,7 +320,7 @@
        ring_sync();
        wait_quiet();
        core_cycles(3 * 6);
-@@ -2898,23 +3010,513 @@
+@@ -2898,23 +3010,615 @@
               $size(core_offsets), scoreboard.most_hypotheses);
    endtask
  
@@ -789,6 +789,106 @@
 +    expect_settled("core reset handshake");
 +  endtask
 +
++  // 15. The top's data-path reset one core_clk edge after its asynchronous reset, as when the top's assertion
++  // synchronizer resolves the release an edge late. A core reset is held past the start of the top node's
++  // reload, and the host clears CORE_RESET_SEEN while it is held. The top node must reload once, with the
++  // holding register's word, and the flag must stay clear. The test forces the output of the top's
++  // assertion synchronizer, so it is built only with TPG_RESET_SKEW and runs outside the sign-off's bench;
++  // TPG_FLAT_TOP names that net in the final netlist.
++`ifdef TPG_RESET_SKEW
++  bit   data_path_reset_late = 1'b0;
++  logic assert_first_seen = 1'b0;
++  logic assert_late_value = 1'b0;
++
++  // The first stage, sampled at each negative edge twice, gives the output one edge late.
++  always @(negedge core_clk) begin
++`ifdef TPG_FLAT_TOP
++    assert_first_seen <= dut.\u_core_reset_sync.u_assert_sync.first_stage ;
++`else
++    assert_first_seen <= dut.u_core_reset_sync.u_assert_sync.first_stage;
++`endif
++    assert_late_value <= assert_first_seen;
++  end
++
++  // Forced 0.2 ns after each edge, as a flop's output would change, and as a constant at each edge.
++  always @(posedge core_clk) begin
++    if (data_path_reset_late) begin
++      #(0.2);
++`ifdef TPG_FLAT_TOP
++      if (assert_late_value)
++        force dut.\u_core_reset_sync.u_assert_sync.q = 1'b1;
++      else
++        force dut.\u_core_reset_sync.u_assert_sync.q = 1'b0;
++`else
++      if (assert_late_value)
++        force dut.u_core_reset_sync.u_assert_sync.q = 1'b1;
++      else
++        force dut.u_core_reset_sync.u_assert_sync.q = 1'b0;
++`endif
++    end
++  end
++
++  localparam int      LATE_RESET_CORE_CYCLES = 2352;  // 196 ring cycles
++  localparam realtime STATUS_CLEAR_AFTER = 5.8;      // ring cycles from the assertion to the STATUS write
++  localparam int      STATUS_READ_AFTER = 121;       // ring cycles from the release to the read
++
++  task automatic test_data_path_reset_late();
++    int      started;
++    realtime cleared_at;
++    realtime asserted_at;
++    tb_frame frame;
++    watchdog_ns = 1.0e6;
++    power_up(10, 3);
++    write_register(0, ADDRESS_FRACTION, 64'h066);
++    ring_sync();
++    wait_reload_bound();
++    ring_sync();
++    data_path_reset_late = 1'b1;
++    core_cycles(4);
++
++    // The STATUS write is sent first, and the reset is timed so that the node takes the write 5.8 ring cycles
++    // after the assertion, when the reload has started and set the flag.
++    started = frames_started;
++    write_register(0, ADDRESS_STATUS, 64'h1);
++    wait_frame_start(started + 1);
++    cleared_at = last_sampled;
++    request_core_reset(core_cycle_at(cleared_at - STATUS_CLEAR_AFTER * ring_period), LATE_RESET_CORE_CYCLES);
++    wait (core_rst_n === 1'b0);
++    asserted_at = $realtime;
++    if (cleared_at - asserted_at < 4.0 * ring_period)
++      scoreboard.bench_error = "the STATUS write reached the node within 4 ring cycles of the assertion";
++
++    // The node set the flag within 4 ring cycles of the assertion, and the write clears it; no reload
++    // starts after that one, so the flag reads 0 from the write on.
++    #(cleared_at + 2 * ring_period - $realtime);
++    reset_seen[0] = 1'b0;
++    foreach (windows[index]) begin
++      if (windows[index].node == 0 && windows[index].kind == WINDOW_SEEN_UNKNOWN && windows[index].to_time == NEVER)
++        windows[index].to_time = $realtime;
++    end
++
++    wait (core_rst_n === 1'b1);
++    ring_cycles(STATUS_READ_AFTER);
++    frame = queue_frame(0, OP_READ, ADDRESS_STATUS, '0, "read top node STATUS after a late data-path reset");
++    ring_sync();
++    if (frame.received[FIRST_DATA_BIT] !== 1'b0)
++      fail($sformatf("top node STATUS %0d ring cycles after a core reset with a late data-path reset: CORE_RESET_SEEN %b after the host cleared it",
++                     STATUS_READ_AFTER, frame.received[FIRST_DATA_BIT]));
++    read_register(0, ADDRESS_FRACTION);
++    ring_sync();
++
++    data_path_reset_late = 1'b0;
++    @(negedge core_clk);
++`ifdef TPG_FLAT_TOP
++    release dut.\u_core_reset_sync.u_assert_sync.q ;
++`else
++    release dut.u_core_reset_sync.u_assert_sync.q;
++`endif
++    core_cycles(30);
++    expect_settled("late data-path reset");
++  endtask
++`endif
++
 +  // Traffic settings that a test may have changed, back to their start values for the next test of the run
 +  function automatic void restore_traffic();
 +    traffic_mode = MODE_IDLE;
@@ -839,8 +939,10 @@
 +        "monitor_reset":        test_monitor_reset();
 +`ifdef TPG_RESET_SKEW
 +        "first_access_skew":    test_first_access_skew();
++        "data_path_reset_late": test_data_path_reset_late();
 +`else
 +        "first_access_skew":    $fatal(1, "first_access_skew forces the strips' reset pins and needs a build with +define+TPG_RESET_SKEW");
++        "data_path_reset_late": $fatal(1, "data_path_reset_late forces the top's reset synchronizer and needs a build with +define+TPG_RESET_SKEW");
 +`endif
 +        "core_reset_handshake": test_core_reset_handshake();
 +        default:                fail({"unknown test ", test_list[index]});
