@@ -2,8 +2,9 @@ ECO 2: one core-reset release, and transfers that keep their acknowledge
 ========================================================================
 
 ECO 2 changes the routed strip of release 1.0 and the routed top of release 1.1 so that every part of the
-block leaves the core reset on the same edge, and so that a core reset never leaves a stale acknowledge in a
-ring node's transfer. It also restores the top's core-reset bound to one core period. The result is release
+block leaves the core reset on the same edge, so that a core reset never leaves a stale acknowledge in a
+ring node's transfer, and so that a transfer open at a core-reset release copies its word even when the top's
+data-path reset leaves reset an edge after its asynchronous reset. It also restores the top's core-reset bound to one core period. The result is release
 1.2, whose levels are signed off as ``tpg_strip_eco2`` and ``tpg_top_eco2``.
 
 This document is the implementation plan of the change: what the RTL does now, how the routed databases are
@@ -23,6 +24,8 @@ framer's ``bcr`` acceptance            ``ready``, one flop after the  ``ready`` 
                                        top's release                  or ``ready`` itself in test mode
 transfer's request synchronizer        cleared by the core reset      no reset
 transfer's acknowledge                 cleared by the core reset      no reset
+transfer's pending flag                cleared by the asynchronous    cleared by the asynchronous reset
+                                       reset                          and by the data-path reset
 top's bound on ``core_rst_n``          two core periods               one core period
 =====================================  =============================  ====================================
 
@@ -43,8 +46,17 @@ within three ``core_clk`` edges, so no other reset is needed. The pending flag i
 that the core had copied but not applied is copied and applied again after the reset. The same module serves
 the top's node and every strip's node, so both levels change.
 
-The RTL and constraint changes are patches in ``eco/eco2/`` (``rtl.patch``, ``constraints.patch``, and
-``tb.patch`` for the testbench), which ``make eco2-source`` applies to a copy under ``build/eco2/src`` after
+The top's ``u_core_reset_sync`` takes the raw release into two pairs of flops, one that releases the
+asynchronous reset and one that releases the data-path reset, and each may resolve it on its own edge. Once
+the request synchronizer kept its value through a core reset, a transfer open at the release could be copied
+in the first edge after the asynchronous release while the data-path reset still held the copy register at 0:
+the top node then applied 0, lost the reload mark and reloaded a second time, which set CORE_RESET_SEEN again
+after the host had cleared it. The pending flag now says that the copy register holds a word, and the
+data-path reset clears it too, so such a request is copied again on the next edge with its word. In the strips
+both pairs take the synchronized reset and leave reset together; the module is shared, so they change too.
+
+The RTL and constraint changes are patches in ``eco/eco2/`` (``rtl.patch``, ``pending_flag.patch`` for the
+pending flag's data-path reset, ``constraints.patch``, and ``tb.patch`` for the testbench), which ``make eco2-source`` applies to a copy under ``build/eco2/src`` after
 ECO 1's patches. ``rtl/``, ``tb/``, ``model/`` and ``constraints/`` stay as released. The patched copy of the
 top's functional and shift constraints sources its own ``tpg_top.sdc``.
 
@@ -59,6 +71,10 @@ Edit                                       Cells
 =========================================  ================================================================
 transfer flops keep through a core reset   one ``sg13g2_tiehi`` beside ``u_config.u_transfer``'s request
 (both levels)                              synchronizer and acknowledge; their ``RESET_B`` pins move to it
+pending flag cleared by the data-path      one ``sg13g2_and2_1`` beside the node's ``core_pending`` flop,
+reset (both levels)                        of its ``D`` net and the net of the data-path reset's tree, of
+                                           the reset's polarity, whose driver stands nearest to the flop;
+                                           the flop's ``D`` pin moves to its output
 strips take the synchronized reset (top)   each strip's ``core_rst_n`` pin moves to the net of the
                                            synchronized reset's buffer tree, of the reset's polarity, whose
                                            driver stands nearest to the pin (115 to 131 um); the raw reset's

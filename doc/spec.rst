@@ -306,7 +306,7 @@ level has one tree per clock, entered from the level's clock pins.
 
 Every reset is asserted asynchronously and released through a synchronizer of two flops on its own clock, at
 each level. The top synchronizes ``core_rst_n`` and gives its synchronized reset to the strips' ``core_rst_n``
-pins, so only the top's synchronizer sees the asynchronous release. Each strip synchronizes that reset again,
+pins, so only the top's reset synchronizer, ``u_core_reset_sync``, sees the asynchronous release. Each strip synchronizes that reset again,
 which costs two cycles and puts every strip on the same edge. Five synchronizers of the raw release would each
 resolve on their own edge, since the release reaches strip 3 about 2.2 ns after the top, and a strip that left
 reset a cycle late would take its first strobe a cycle after the others. The framer takes ``bcr`` from the
@@ -315,13 +315,21 @@ cycle of the strips' first strobe, cycle 4 after the release, through two more f
 ``test_mode`` bypasses the synchronizers. The registers whose outputs reach an SRAM pin through logic
 (the slot counters, phase and gain registers, write staging, enables) have no asynchronous reset. They are
 cleared on a clock edge by a core reset whose assertion also passes through two ``core_clk`` flops, so that a
-reset never moves a macro pin between edges.
+reset never moves a macro pin between edges. In the top, that data-path reset comes from a second pair of
+flops in ``u_core_reset_sync``, which takes the raw release as data and may resolve it on another edge than
+the pair that releases the asynchronous reset. The two resets meet in the top node's transfer (below), whose
+copy register the data-path reset clears: its pending flag is cleared by both, so a copy is marked only once
+both have left reset. In the strips both pairs take the top's synchronized reset and leave reset on the same
+edge.
 
 Each configuration value crosses from ``ring_clk`` to ``core_clk`` by a four-phase request and acknowledge,
 one transfer at a time per node, through ``tpg_sync`` synchronizers in both directions. The ring side's holding
 register has no reset and loads only while request and acknowledge are both low. The core side copies it on
 the first edge at which the synchronized request is high while it has no pending copy and no raised
-acknowledge, so a copy that a core reset cleared before it was applied is made again after the reset. A ring reset therefore cuts a transfer either before the core
+acknowledge, so a copy that a core reset cleared before it was applied is made again after the reset. The
+pending flag marks a word in the copy register, which the data-path reset clears, so that reset clears the
+flag too: a request seen while only the asynchronous reset has been released is copied on the next edge,
+with its word, and not taken as a copy of 0. A ring reset therefore cuts a transfer either before the core
 has copied it or after, and a transfer completes whole or not at all. The core side's request synchronizer and
 acknowledge have no reset: the ring side may already have seen the acknowledge when a core reset comes, and
 clearing it then would let the core acknowledge the same request again, which would end the next transfer
