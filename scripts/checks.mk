@@ -191,7 +191,8 @@ check-floorplan-final-top:
 
 # The testbench's run first_access_skew gives one strip's core reset pin a 2.5 ns late copy of the reset. It
 # reaches into the design, which the sign-off's bench rules forbid, so it is built only with TPG_RESET_SKEW and
-# runs here: on release 1.2's patched copy and on its final netlists. Seen to fail: make
+# runs here: on release 1.2's patched copy and on its final netlists, where TPG_FLAT_TOP names the nets inside
+# the flat top that the build's other forcing run reaches. Seen to fail: make
 # check-first-access-skew-fault runs it on release 1.1's RTL.
 SKEW_RUN := $(CHECKS)/first_access_skew
 SKEW_WORDS := +define+TPG_RESET_SKEW +test=first_access_skew
@@ -209,7 +210,7 @@ check-first-access-skew-rtl: $(ECO2_SRC)/applied
 check-first-access-skew-final: $(ECO2_SRC)/applied $(CHECK_NETLIST_tpg_top) $(CHECK_NETLIST_tpg_strip)
 	mkdir -p $(SKEW_RUN)/final
 	printf '%s\n' $(abspath $(KIT_MODELS) $(CHECK_NETLIST_tpg_strip) $(CHECK_NETLIST_tpg_top) $(ECO2_SRC)/rtl/tpg_pkg.sv $(SKEW_BENCH)) > $(SKEW_RUN)/final/files.f
-	$(call bench_simulate,$(SKEW_RUN)/final,$(SKEW_WORDS))
+	$(call bench_simulate,$(SKEW_RUN)/final,$(SKEW_WORDS) +define+TPG_FLAT_TOP)
 	@$(call skew_judge,$(SKEW_RUN)/final,the final netlists)
 check-first-access-skew-fault: $(ECO2_SRC)/applied $(ECO1_SRC)/applied
 	mkdir -p $(SKEW_RUN)/fault
