@@ -257,3 +257,31 @@ below.
        slow corner), which the top's timing uses; flat timing times the whole path to the strips' synchronizers,
        recovery and removal included.
      - ``slack`` of the ECO'd top and flat timing (``runs/eco2.rst``).
+
+EC5 was found after the first complete release run of release 1.2 (``runs/signoff9.rst``), by a case worked
+through the top's reset synchronizer and a ring node's transfer. That run's candidate was withdrawn and the
+release run was made again with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EC5
+     - The top's ``u_core_reset_sync`` takes the raw release into two flop pairs, for the asynchronous and the
+       data-path reset, and each may resolve it on its own edge. With the request synchronizer kept through a
+       core reset, a transfer open at the release was copied in the first edge after the asynchronous release
+       while the data-path reset still held the copy register at 0. The top node applied 0, lost the reload
+       mark and reloaded a second time, so CORE_RESET_SEEN came back after the host had cleared it inside the
+       reset.
+     - minor (status and an extra reload; the words' values were the reset's)
+     - The pending flag is cleared by the data-path reset too, so the copy is made again on the next edge with
+       its word. The module serves every node, so both levels change by one AND gate.
+     - ``test=data_path_reset_late`` (own check ``check-data-path-reset-late`` on the patched RTL and the final
+       netlists): the top's data-path reset one edge late, a core reset of 196 ring cycles, STATUS cleared 5.8
+       ring cycles after the assertion and read 121 ring cycles after the release. It fails on the patched RTL
+       without the fix (``make check-data-path-reset-late-fault``).
