@@ -226,6 +226,51 @@ failed both function steps, because each rebuilt the patched copy at the same ti
 other's files); CI now makes the copy first. The synthesized netlists of both ECO'd levels in that clone were
 byte for byte those of the working tree.
 
+The pending flag's data-path reset (EC5)
+----------------------------------------
+
+After signoff9, a case worked through the top's ``u_core_reset_sync`` showed a fourth fault, EC5 of *Design
+review*. That module takes the raw release into two flop pairs, one for the asynchronous reset and one for the
+data-path reset, and each may resolve it on its own edge. With the request synchronizer kept through a core
+reset, a transfer open at the release was copied in the first edge after the asynchronous release while the
+data-path reset still held the copy register at 0; the top node applied 0, lost the reload mark, reloaded a
+second time and set CORE_RESET_SEEN again after the host had cleared it.
+
+The mend: the pending flag, which marks a word in the copy register, is cleared by the data-path reset as well
+(``eco/eco2/pending_flag.patch``), so the copy is made again on the next edge with its word. In the netlist
+that is one ``sg13g2_and2_1`` of the flag's ``D`` net with the data-path reset, at both levels
+(``clear_on_data_path_reset`` in the ECO stage): the strip's flop takes ``net859`` of its reset tree, 22.8 um
+from the flop, and the top's ``net4421``, 52.4 um away.
+
+The test ``data_path_reset_late`` forces the top's assertion synchronizer output to its value one edge late,
+writes ``SPIKE_FRACTION`` 0x066, holds a core reset of 196 ring cycles, clears STATUS 5.8 ring cycles after the
+assertion and reads it 121 ring cycles after the release. Like ``first_access_skew`` it reaches into the
+design, so it runs as the own check ``check-data-path-reset-late``, built with ``TPG_RESET_SKEW`` and, on the
+final netlists, ``TPG_FLAT_TOP``.
+
+====================================  ======================================================================
+Run (work build, 2026-12-28)          Result
+====================================  ======================================================================
+``check-data-path-reset-late-rtl``    ``BENCH PASS`` on the patched copy's RTL
+``check-data-path-reset-late-fault``  the run fails on the patched copy without ``pending_flag.patch``:
+                                      2 mismatches, the STATUS frame and "CORE_RESET_SEEN 1 after the
+                                      host cleared it"; the check passes
+``check-data-path-reset-late-final``  ``BENCH PASS`` on the ECO'd netlists (own extraction)
+``check-first-access-skew-final``     ``BENCH PASS`` on the ECO'd netlists, now built with ``TPG_FLAT_TOP``
+strip ECO stage                       2 cells added (the tie cell and the AND gate), 0 route markers,
+                                      0 antennas; setup +0.969 ns (slow), hold +0.094 ns (fast)
+top ECO stage                         7 cells added, 9 removed (6 inverters, 3 diodes), 0 route markers;
+                                      setup +0.297 ns (slow), hold +0.057 ns (fast)
+strip, partial sign-off               13 checks passed, among them ``frozen`` 6 of 6, ``slack`` 39 of 39,
+(stopped for the release run)         ``crossings`` 7 of 7
+top, ``--only`` eleven checks         11 passed: ``equiv`` 6 of 6, ``frozen`` 7 of 7 (10 cells added,
+(top_quick)                           6 removed, 50 nets rerouted), ``slack`` 45 of 45 (setup +0.182 ns
+                                      slow, hold +0.061 ns fast), ``crossings``, ``corners``, ``electrical``
+====================================  ======================================================================
+
+The ECO stage's setup and hold equal those of the table in The edits: the gate changed neither. The partial runs were made
+on the working tree at commits 04ff4b9 to d989318; the release run of the fixed design is signoff10.
+
 Rebuild
 -------
 
