@@ -23,7 +23,7 @@ tpg_strip_eco2,bench_workload_start_ns,931114
 tpg_strip_eco2,cell_area_um2,283339
 tpg_strip_eco2,core_area_um2,855323
 tpg_strip_eco2,die_area_um2,1.04219e+06
-tpg_strip_eco2,excepted_endpoints,2186
+tpg_strip_eco2,excepted_endpoints,2188
 tpg_strip_eco2,exceptions,12
 tpg_strip_eco2,hold_slack_ns,0.086782
 tpg_strip_eco2,max_delays_ns,148.333
@@ -76,7 +76,7 @@ tpg_top_eco2,bench_workload_start_ns,931114
 tpg_top_eco2,cell_area_um2,237786
 tpg_top_eco2,core_area_um2,5.95347e+06
 tpg_top_eco2,die_area_um2,5.98421e+06
-tpg_top_eco2,excepted_endpoints,2294
+tpg_top_eco2,excepted_endpoints,2296
 tpg_top_eco2,exceptions,12
 tpg_top_eco2,hold_slack_ns,0.061044
 tpg_top_eco2,max_delays_ns,148.333
