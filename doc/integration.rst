@@ -6,8 +6,9 @@ inside. These notes give the chip team what it needs to place, power, clock, con
 ports' function, the ring protocol and the resets are specified in *Waiheke-TPG interface*.
 
 These notes describe release 1.2: the strip and the top after ECO 2, on release 1.1 (the strip of release
-1.0 and the top after ECO 1). Release 1.2 has not had its release run yet, so its figures below come from the
-trial runs of ``runs/eco2.rst`` and it is not signed off; release 1.1 is the signed-off hand-off until then
+1.0 and the top after ECO 1). Release 1.2 is not signed off yet: its figures below come from the runs of
+``runs/eco2.rst`` and the release runs signoff9 and signoff10 (section Release 1.2); release 1.1 is the
+signed-off hand-off until then
 (``make signoff RELEASE_SET=1.1``). Unless a figure names another run, it comes from release 1.0's layout,
 top_route7 / strip_route6, both levels routed to GDS with the flow of commit 47590c8, and its sign-off figures
 from signoff6, the release run of release 1.0 (one ``make signoff RELEASE=1`` from a clean checkout of commit
@@ -24,13 +25,16 @@ Release 1.2
 Release 1.2 is release 1.1 with ECO 2 (*ECO 2: one core-reset release, and transfers that keep their
 acknowledge*). The top's synchronized core reset drives the strips' ``core_rst_n`` pins, so the whole block
 leaves the core reset on one edge, and the first strobe and ``bcr`` after a core reset are accepted in cycle 4
-(cycle 2 in releases 1.0 and 1.1). The ring nodes' transfers keep their acknowledge through a core reset. The
-top's constraint bounds ``core_rst_n`` at one core period, which the port now meets with 0.84 ns to spare,
-since it reaches only the top's synchronizer at the left edge.
+(cycle 2 in releases 1.0 and 1.1). The ring nodes' transfers keep their acknowledge through a core reset, and
+each node's pending flag is cleared by the data-path reset as well as by the asynchronous one, so a transfer
+open at a core-reset release copies its word even when the top's two reset pairs resolve the release on
+different edges. The top's constraint bounds ``core_rst_n`` at one core period, which the port now meets
+with 0.84 ns to spare, since it reaches only the top's synchronizer at the left edge.
 
-In the hand-off views of release 1.2 (``make views``, in ``build/eco2/views``) the strip's LEF, Liberty views
-and SDC are byte for byte release 1.0's, and its GDS, netlists and SPEF change by one tie cell. The top's LEF
-is byte for byte release 1.1's; its GDS, netlists, SPEF, Liberty views and SDC change (the SDC's bound on
+In the hand-off views of release 1.2 (``make views``, in ``build/eco2/views``; manifest of signoff10) the
+strip's LEF and SDC are byte for byte release 1.0's, and its GDS, netlists, SPEF and Liberty views change by one
+tie cell and one AND gate and their nets. The top's LEF is byte for byte release 1.1's; its GDS, netlists,
+SPEF, Liberty views and SDC change (the SDC's bound on
 ``core_rst_n`` is 8.333 ns, was 16.666 ns). Chain 17 holds 548 flops (546 before), so a full scan load still
 takes 551 shift cycles, set by chain 16.
 

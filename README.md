@@ -12,12 +12,18 @@ multipliers, two coefficient banks of two 512x32 SRAMs each), placed four times,
 **Release 1.2 is in progress and not signed off.** It is release 1.1 with ECO 2: the top's synchronized
 core reset now drives the strips' reset pins, so the whole block leaves a core reset on one edge and takes its
 first strobe and `bcr` in cycle 4 after the release; the ring nodes' transfers keep their acknowledge through a
-core reset, so every transfer makes the full round trip; and the top bounds `core_rst_n` at one core period
-again. Both levels are changed by ECOs on their released routed databases, after a check that those rebuilt
-byte for byte (`eco/eco2/`, plan in `doc/eco2.rst`, record in `runs/eco2.rst`), and sign off as
-`tpg_strip_eco2` and `tpg_top_eco2`. Trial runs of the sign-off command on the working tree passed every check
-that they ran (section Release 1.2 below); the release run, one `make signoff RELEASE=1` from a clean clone
-(about five hours), has not run yet. `make signoff` now builds and signs off release 1.2.
+core reset, so every transfer makes the full round trip; each node's pending flag is cleared by the data-path
+reset too, so a transfer open at a core-reset release copies its word even when the top's data-path reset
+leaves reset an edge after its asynchronous reset; and the top bounds `core_rst_n` at one core period again.
+Both levels are changed by ECOs on their released routed databases, after a check that those rebuilt byte for
+byte (`eco/eco2/`, plan in `doc/eco2.rst`, record in `runs/eco2.rst`), and sign off as `tpg_strip_eco2` and
+`tpg_top_eco2`. Two release runs have been made: signoff9 (`runs/signoff9.rst`, commit 285483b) gave SIGNOFF
+PASS at both levels, but its candidate lacked the pending flag's fix (case EC5 of `doc/design_review.rst`) and
+was withdrawn; signoff10 (`runs/signoff10.rst`, commit d989318, with the fix) failed the strip's `record`
+check on one figure, the excepted endpoints that the fix adds (2188 against 2186 recorded), which ae6e7e0
+renewed. The next release run, one `make signoff RELEASE=1` from a clean clone of a commit at or after ae6e7e0
+(about five hours, the machine to itself), decides release 1.2. `make signoff` builds and signs off release
+1.2.
 
 **Release 1.1 is commit c942775.** One `make signoff RELEASE=1` from a clean clone of it (run signoff7,
 `runs/signoff7.rst`, 11:27 to 16:27, 5 h 0 min) gave **SIGNOFF PASS** for the strip `tpg_strip` and for the
@@ -68,25 +74,25 @@ checks. Everything is the sign-off command's figure unless a row names one of th
 | Coverage of the RTL | 90% of lines and branches | strip 100% and 99.3%; top (patched copy) 100% and 99.6% | signoff7 |
 | Mutants | 26 of 30 and 14 of 20 | strip 27 and 19; top (patched copy) 28 and 19; CI draws strip 27 and 19, top 28 and 19 | signoff7; ci_mutants |
 
-## Release 1.2 (trial runs)
+## Release 1.2 so far
 
-Release 1.2's figures so far come from partial runs of the sign-off command on the layouts of the working tree
-(commits d881189 to fb75f40, 2026-12-27 and 28), which `runs/eco2.rst` lists; its release run has not run.
+Release 1.2 is not signed off. Its figures so far come from the release runs signoff9 (commit 285483b, the
+withdrawn candidate without the pending flag's fix) and signoff10 (commit d989318, with it), and from partial
+runs on the working tree (`runs/eco2.rst`).
 
 | Item | Result | Run |
 |---|---|---|
-| Strip, every check but the bench's | 23 passed, `rtl` (5,159 s), `equiv`, `frozen`, `drc`, `lvs` among them | trial_strip_eco2, tpg_strip_eco2 |
-| Strip, bench, coverage, mutants, gatesim, power, drop | passed: 11 runs (50 s), lines 100%, branches 98.6%, mutants 26 of 30 and 19 of 20, 22.87 mW, static drop 0.024% (VDD) and 0.026% (VSS) | rec_strip_bench |
-| Top, every check but the bench's, the decks and power | 19 passed in trial_top_eco2, `rtl` in trial_top_eco2_decks (2,857 s); `drc` and `lvs` not judged: the run tpg_top_eco2 had not finished them at this commit | trial_top_eco2, tpg_top_eco2 |
-| Top, bench, coverage, mutants, gatesim | passed: 12 runs (51 s), lines 100%, branches 99.2%, mutants 28 of 30 and 19 of 20 | rec_top_bench |
-| Setup, func, slow / typ / fast (top) | +0.183 / +1.934 / +2.666 ns (release 1.1: +0.183 / +2.239 / +2.861) | trial_top_eco2 |
-| Hold, both modes, slow / typ / fast (top) | +0.210 / +0.116 / +0.061 ns, as release 1.1 | trial_top_eco2 |
-| Strip, whole run | SIGNOFF PASS, 30 passed (rtl 5,776 s), record written | tpg_strip_eco2_whole |
-| Top power and static drop, with the strips at that run's power | 102.23 mW; 0.257% (VDD), 0.244% (VSS) (release 1.1: 102.24 mW, 0.257%, 0.244%) | rec_top_power |
-| Strip setup and hold | +0.913 and +0.087 ns, as release 1.0 | tpg_strip_eco2 |
-| Size of ECO 2 | strip 1 cell added, 2 nets rerouted; top 8 added, 6 removed, 0 moved or resized, 46 nets rerouted | trial runs' `frozen` |
-| `core_rst_n` port to the top's synchronizer, bound of one period | +0.837 ns (slow), our own extraction | flat timing in runs/eco2.rst |
-| Skew test (one strip's reset pin 2.5 ns late) | passes on release 1.2's RTL and final netlists, fails on release 1.1's RTL | own check `check-first-access-skew` |
+| Strip `tpg_strip_eco2`, whole run under the release bars | 30 passed, `record` failed on `excepted_endpoints` alone (2188, recorded 2186; renewed in ae6e7e0) | signoff10 |
+| Strip setup and hold, func, slow / typ / fast | setup +0.913 / +1.336 / +1.558 ns, hold +0.272 / +0.167 / +0.087 ns, as release 1.0 | signoff10 |
+| Size of ECO 2 in the strip | 2 cells added (tie cell, AND gate), 0 removed, moved or resized, 5 nets rerouted | signoff10 `frozen` |
+| Strip power and static drop | 22.87 mW (SRAMs 7.74 mW); 0.026% | signoff10 |
+| Strip coverage and mutants | lines 99.39%, branches 97.96% (the fix's branch is never taken in a strip); mutants 26 of 30 and 19 of 20 | signoff10 |
+| Top `tpg_top_eco2`, whole run under the release bars | not ended at this commit (see `runs/signoff10.rst`) | signoff10 |
+| Top, without the fix | SIGNOFF PASS, 32 passed; setup +0.183 ns (slow), hold +0.061 ns (fast); 102.23 mW; static drop 0.256% | signoff9 |
+| Top with the fix, eleven checks | `equiv`, `frozen` (10 cells added, 6 removed, 0 moved or resized, 50 nets rerouted), `slack` (setup +0.182 ns slow, hold +0.061 ns fast) and eight more passed | top_quick |
+| Own checks | all passed in signoff9; `check-data-path-reset-late` (new) passes on the patched RTL and the ECO'd netlists and fails without the fix, as its fault check requires | signoff9; work build, `runs/eco2.rst` |
+| `core_rst_n` port to the top's synchronizer, bound of one period | +0.837 ns (slow), our own extraction | flat timing in `runs/eco2.rst` |
+| Skew test (one strip's reset pin 2.5 ns late) | passes on release 1.2's RTL and final netlists, fails on release 1.1's RTL | own check `check-first-access-skew` in signoff9 |
 
 ## Status
 
@@ -95,8 +101,9 @@ What is closed:
 - ECO 2's design work for release 1.2: the RTL, constraint and testbench patches in `eco/eco2/`, the ECO
   stage on both released routed levels (after their hash check), the sign-off configurations
   `tpg_strip_eco2` and `tpg_top_eco2` on the locked limits, the specification, interface, integration notes,
-  plan (`doc/eco2.rst`) and design review (section ECO 2, EC1 to EC4), and a test of each fault that fails on
-  release 1.1 (`runs/eco2.rst`). `make signoff` builds and signs off release 1.2; `make views` writes its
+  plan (`doc/eco2.rst`) and design review (section ECO 2, EC1 to EC5), and a test of each fault that fails
+  without its fix (`runs/eco2.rst`), among them EC5's: the pending flag cleared by the data-path reset, one
+  AND gate at each level. `make signoff` builds and signs off release 1.2; `make views` writes its
   hand-off set into `build/eco2/views`, and `make check-views` passes on it.
 - Release 1.1 (commit c942775, run signoff7): SIGNOFF PASS for `tpg_strip` and `tpg_top_eco1` under the
   release bars, `lock`, `frozen` and `equiv` among the passed checks, nothing pending, every own check
@@ -139,14 +146,18 @@ What is closed:
 
 What is open for release 1.2:
 
-- Its release run, one `make signoff RELEASE=1` from a clean clone (about five hours), has not run, so
-  release 1.2 is not signed off. The trial runs covered every check of both levels but the top's `levels`
-  and its DRC and LVS, which the run tpg_top_eco2 had not finished after four hours, its process at 44 GB of
-  the machine's 47 GB (`runs/eco2.rst`); the release run must have the machine to itself.
-- `first_access_skew`, the test of the first fault, reaches into the design to delay one strip's reset pin,
-  which the sign-off's bench rules forbid, so it runs as the own check `check-first-access-skew` (on the RTL
-  and the final netlists) rather than in the sign-off's bench.
-- The bench runs take 50 s (strip) and 51 s (top) under the sign-off, over its advised 40 s; case c of
+- Its release run. signoff10, of the fixed design, failed the strip's `record` check on the excepted
+  endpoints that the fix adds (renewed in ae6e7e0); signoff9 passed but was of the withdrawn candidate. The
+  next release run, from a clean clone of a commit at or after ae6e7e0 with the machine to itself (signoff9
+  peaked at 44.6 GB of its 47 GB), decides release 1.2.
+- `first_access_skew` and `data_path_reset_late`, the tests of the first fault and of EC5, reach into the
+  design (one strip's reset pin, the top's assertion synchronizer), which the sign-off's bench rules forbid,
+  so they run as the own checks `check-first-access-skew` and `check-data-path-reset-late` (on the RTL and
+  the final netlists) rather than in the sign-off's bench. The fix's branch of the pending flag is never
+  taken in the sign-off's bench, and in a strip never at all, since a strip's two reset pairs leave reset
+  together: the strip's coverage fell to 99.39% of lines and 97.96% of branches (signoff10).
+- The top's bench runs took 42 s under the sign-off in signoff9, over its advised 40 s (the strip's 34 s in
+  signoff10); case c of
   `core_reset_handshake` sweeps its reset over cycles taken from the interface's rule; the strip's mutant
   draw has one new survivor (15, the ring request without its reset) with a written reason and no test.
 - The top keeps release 1.1's setup slack (+0.183 ns) and hold (+0.061 ns); shift-mode setup fell from
