@@ -140,9 +140,11 @@ What is closed:
   capacitance scaled by 1.12 and 0.88 (`runs/rc_corners.rst`).
 - CI runs release 1.2's ECO'd strip's and top's bench, coverage and mutant draws side by side, the lock check of
   every configuration, the strip's flow gate with its equivalence proof, and the early sign-off of the placed
-  strip and top and of the ECO'd levels' synthesized netlists: `ci: 9 passed, 0 failed` in 23 minutes on a
-  clean clone of 292889b with an empty HOME (the ECO'd top's function step 1,249 s, the strip's 1,105 s,
-  side by side). Later commits change documents, run records and recorded figures alone.
+  strip and top and of the ECO'd levels' synthesized netlists. On a clean clone of af11ab7 with an empty HOME,
+  `.ci/run` passed 8 of its 9 steps in about 23 minutes (the ECO'd top's function step 1,218 s, the
+  strip's 1,023 s, side by side); the ninth, `ci-lock-top`, failed there only because that folder had no copy
+  of the lock beside the clone, and passed once the copy was put there. Later commits change documents and
+  run records alone.
 
 What is open for release 1.2:
 
