@@ -210,7 +210,7 @@ What is open (weaknesses of releases 1.0 and 1.1; see `runs/`):
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | CI: installs what it needs and runs `make ci` |
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of release 1.2's ECO'd top and strip (on the patched copy), side by side on 8 and 7 cores, the lock check of the released top, then the strip's flow gate (through scan stitching, gate checks, equivalence of the stitched netlist with the RTL, floorplan and scan check), and the early sign-off of the placed strip and top and of the ECO'd levels' synthesized netlists; ends with `ci: N passed, N failed` (9 passed, 0 failed in 23 min on a clean clone of 292889b) |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of release 1.2's ECO'd top and strip (on the patched copy), side by side on 8 and 7 cores, the lock check of the released top, then the strip's flow gate (through scan stitching, gate checks, equivalence of the stitched netlist with the RTL, floorplan and scan check), and the early sign-off of the placed strip and top and of the ECO'd levels' synthesized netlists; ends with `ci: N passed, N failed` (9 passed, 0 failed in 23 min on a clean clone of 292889b; on af11ab7 the same steps passed, the lock step once the lock stood beside the clone) |
 | `make all` | synthesis and layout of both levels through placement |
 | `make views` | the hand-off set of both levels of the release (GDS, LEF, Liberty at slow, typ and fast, one nominal SPEF, netlists with and without supplies, SDC of each mode) with `MANIFEST.tsv`, then their checks (`make check-views`); release 1.2's in `build/eco2/views`, release 1.1's and 1.0's (`RELEASE_SET=1.1`, `1.0`) in `build/views` |
 | `make eco2-gds` | ECO 2: the patched copy (`make eco2-source`), the start hash checks, the ECO stage on the rebuilt routed strip of release 1.0 (`make eco2-strip`) and its views (`make eco2-strip-views`), the synthesis of the copy, and the ECO stage on the routed top of release 1.1 with its GDS, into `build/eco2` |
