@@ -78,8 +78,8 @@ Records of the runs that decided something:
   SIGNOFF PASS for both ECO'd levels under the release bars and every own check passing, in 4 h 57 min; the
   candidate was withdrawn for the case EC5 of *Design review* (manifest copy ``signoff9_manifest.tsv``).
 - ``signoff10.rst``: release 1.2 with EC5's fix, one ``make signoff RELEASE=1`` from a clean clone of d989318:
-  the strip failed its ``record`` check on the excepted endpoints that the fix adds, which ae6e7e0 renewed;
-  every other check of the strip passed.
+  both levels failed their ``record`` check on the excepted endpoints that the fix adds, which ae6e7e0
+  renewed, and the top ``levels`` with the strip's verdict; every other check passed.
 - ``eco1.rst``: ECO 1 on the routed top of release 1.0: the patch method in five rounds, the patch, the ECO
   stage, the size goals, the equivalence proof and the testbench on the patched copy.
 - ``rc_corners.rst``: what the sign-off does with wire RC at each corner, and the capacitance per micron of

@@ -8,20 +8,21 @@ that the sign-off's ``lock`` check could compare it, and ran ``make signoff RELE
 16:09:30, with a sampler writing the machine's used memory each minute. ``RELEASE_SET`` kept its default, 1.2.
 
 The run did not sign off release 1.2: the strip's sign-off failed its ``record`` check on one figure, the
-excepted endpoints, which the fix moves (below). Every other check of the strip passed. The committed record
+excepted endpoints, which the fix moves (below), and every other check of the strip passed. The top failed
+the same figure and, with the strip's verdict, ``levels``; its other 30 checks passed. The committed record
 was renewed in ae6e7e0, so the next release run is that of a commit at or after ae6e7e0.
 
 Where the time went
 -------------------
 
-===========================================  ==========  ===========================================
+===========================================  ==========  ===================================================
 Step                                         Wall time   Note
-===========================================  ==========  ===========================================
+===========================================  ==========  ===================================================
 layouts of both levels, ECO 1, ECO 2, views  6 min       16:09:30 to 16:15:42
 strip sign-off, 8 jobs, release bars         1 h 45 min  16:15:42 to 18:01:04, SIGNOFF FAIL (record)
-ECO'd top sign-off, 8 jobs, release bars     running     from 18:01:57
-the project's own checks                     not yet 
-===========================================  ==========  ===========================================
+ECO'd top sign-off, 8 jobs, release bars     3 h 13 min  18:01:57 to 21:14:47, SIGNOFF FAIL (levels, record)
+the project's own checks                     not run     ``make signoff`` stopped at the top's failed run
+===========================================  ==========  ===================================================
 
 Layouts
 -------
@@ -69,14 +70,48 @@ survivors 8, 15, 16, 29 and control 103 as before; bench runs 34 s.
 ECO'd top
 ---------
 
-The top's sign-off was still running when this record was written; its result is added below when it ends.
+The ECO'd top passed 30 checks and failed two, both from the recorded figure::
+
+    PASS  slack        45 of 45 items passed, 1696 s
+    PASS  frozen       7 of 7 items passed, 1757 s
+    PASS  equiv        6 of 6 items passed, 3260 s
+    PASS  bench        16 of 16 items passed, 5100 s
+    PASS  gatesim      24 of 24 items passed, 10810 s
+    PASS  rtl          7 of 7 items passed, 11248 s
+            note: not a full proof: 208 of 3577 compare points rest on 20000 random cycles (u_spike_filter.filtered[0], ...)
+    PASS  drc          3 of 3 items passed, 11385 s
+    PASS  lvs          10 of 10 items passed, 11386 s
+    PASS  mutants      2 of 2 items passed, 11569 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tpg_strip: build/signoff/tpg_strip_eco2/report.json says FAIL
+    PASS  goals        10 of 10 items passed, 0 s
+    FAIL  record       19 of 20 items passed, 0 s
+            fail excepted_endpoints: 2296, recorded as 2294 (within 0.02)
+    SIGNOFF FAIL tpg_top_eco2 (not signed off): 30 passed; failed: levels, record; not applicable: rebuilt, faults
+
+``levels`` fails because the strip's run failed; ``record`` on the same figure as the strip's, 2296 as renewed
+in ae6e7e0. The top's figures: setup +0.182 / +1.934 / +2.666 ns and hold +0.210 / +0.116 / +0.061 ns (func,
+slow / typ / fast), shift setup +10.431 ns (slow) and hold +0.061 ns (fast), as in signoff9; ``frozen`` 10
+cells added, 6 removed, 0 moved or resized, 50 nets rerouted (goals at most 30, 20, 0, 0 and 60); 14,304
+synthesized cells (13,915 logic, 1,099 registers), 18,430 placed, 237,801 um2; 102.23 mW with the strips at
+91.47 mW; static drop 0.256%; DRC 0; lines 99.63% and branches 98.73% covered; mutants 28 of 30 and 19 of 20.
+
+The bench took 5,100 s and ``equiv`` 3,260 s to report, against 1,355 s and 1,321 s in signoff9: from 18:38 to
+19:05 a CI run of af11ab7 shared the machine (README). The top's time was still 3 h 13 min. Used memory peaked
+at 44.5 GB of 47 GB near the end, as in signoff9.
+
+``make signoff`` runs the own checks only after both levels' runs exit 0, so none ran here; in the work build
+``check-data-path-reset-late`` and ``check-first-access-skew`` passed on the same layouts (``eco2.rst``).
 
 What this run did not close
 ---------------------------
 
-- Release 1.2's verdict: the strip failed ``record``, so the run does not sign off release 1.2, however the
-  top ends. The next release run is that of a commit at or after ae6e7e0.
-- The RTL check is not a full proof (7 of the strip's 5,974 compare points rest on random cycles).
+- Release 1.2's verdict: both levels failed ``record`` on the excepted endpoints alone (and the top ``levels``
+  with it), so the run does not sign off release 1.2. The next release run is that of a commit at or after
+  ae6e7e0, whose record holds the new figure.
+- The project's own checks did not run in this run.
+- The RTL check is not a full proof (7 of the strip's 5,974 and 208 of the top's 3,577 compare points rest on
+  random cycles).
 - DRC ran the deck without the kit's extra rules, which the command skips above 10,000 cells.
 - The fix's branch of the pending flag is never taken by the sign-off's bench; its own check
   ``check-data-path-reset-late`` takes it in the top.

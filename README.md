@@ -19,9 +19,10 @@ Both levels are changed by ECOs on their released routed databases, after a chec
 byte (`eco/eco2/`, plan in `doc/eco2.rst`, record in `runs/eco2.rst`), and sign off as `tpg_strip_eco2` and
 `tpg_top_eco2`. Two release runs have been made: signoff9 (`runs/signoff9.rst`, commit 285483b) gave SIGNOFF
 PASS at both levels, but its candidate lacked the pending flag's fix (case EC5 of `doc/design_review.rst`) and
-was withdrawn; signoff10 (`runs/signoff10.rst`, commit d989318, with the fix) failed the strip's `record`
-check on one figure, the excepted endpoints that the fix adds (2188 against 2186 recorded), which ae6e7e0
-renewed. The next release run, one `make signoff RELEASE=1` from a clean clone of a commit at or after ae6e7e0
+was withdrawn; signoff10 (`runs/signoff10.rst`, commit d989318, with the fix) failed both levels' `record`
+check on one figure, the excepted endpoints that the fix adds (strip 2188 against 2186 recorded, top 2296
+against 2294), which ae6e7e0 renewed; every other check passed but the top's `levels`, which follows the
+strip's verdict. The next release run, one `make signoff RELEASE=1` from a clean clone of a commit at or after ae6e7e0
 (about five hours, the machine to itself), decides release 1.2. `make signoff` builds and signs off release
 1.2.
 
@@ -87,7 +88,7 @@ runs on the working tree (`runs/eco2.rst`).
 | Size of ECO 2 in the strip | 2 cells added (tie cell, AND gate), 0 removed, moved or resized, 5 nets rerouted | signoff10 `frozen` |
 | Strip power and static drop | 22.87 mW (SRAMs 7.74 mW); 0.026% | signoff10 |
 | Strip coverage and mutants | lines 99.39%, branches 97.96% (the fix's branch is never taken in a strip); mutants 26 of 30 and 19 of 20 | signoff10 |
-| Top `tpg_top_eco2`, whole run under the release bars | not ended at this commit (see `runs/signoff10.rst`) | signoff10 |
+| Top `tpg_top_eco2`, whole run under the release bars | 30 passed, among them `equiv`, `frozen`, `rtl`, `drc`, `lvs`, `mutants`; `record` failed on `excepted_endpoints` alone (2296, recorded 2294; renewed in ae6e7e0) and `levels` with the strip's verdict; setup +0.182 ns (slow), hold +0.061 ns (fast), 102.23 mW, static drop 0.256%; own checks not run, since `make signoff` stops at a failed level | signoff10 |
 | Top, without the fix | SIGNOFF PASS, 32 passed; setup +0.183 ns (slow), hold +0.061 ns (fast); 102.23 mW; static drop 0.256% | signoff9 |
 | Top with the fix, eleven checks | `equiv`, `frozen` (10 cells added, 6 removed, 0 moved or resized, 50 nets rerouted), `slack` (setup +0.182 ns slow, hold +0.061 ns fast) and eight more passed | top_quick |
 | Own checks | all passed in signoff9; `check-data-path-reset-late` (new) passes on the patched RTL and the ECO'd netlists and fails without the fix, as its fault check requires | signoff9; work build, `runs/eco2.rst` |
@@ -148,8 +149,8 @@ What is closed:
 
 What is open for release 1.2:
 
-- Its release run. signoff10, of the fixed design, failed the strip's `record` check on the excepted
-  endpoints that the fix adds (renewed in ae6e7e0); signoff9 passed but was of the withdrawn candidate. The
+- Its release run. signoff10, of the fixed design, failed both levels' `record` check on the excepted
+  endpoints that the fix adds (renewed in ae6e7e0), and no own check ran in it; signoff9 passed but was of the withdrawn candidate. The
   next release run, from a clean clone of a commit at or after ae6e7e0 with the machine to itself (signoff9
   peaked at 44.6 GB of its 47 GB), decides release 1.2.
 - `first_access_skew` and `data_path_reset_late`, the tests of the first fault and of EC5, reach into the
