@@ -80,6 +80,11 @@ Records of the runs that decided something:
 - ``signoff10.rst``: release 1.2 with EC5's fix, one ``make signoff RELEASE=1`` from a clean clone of d989318:
   both levels failed their ``record`` check on the excepted endpoints that the fix adds, which ae6e7e0
   renewed, and the top ``levels`` with the strip's verdict; every other check passed.
+- ``signoff11.rst``: release 1.2, one ``make signoff RELEASE=1`` from a clean clone of c40a967, which rebuilt
+  release 1.0's strip and release 1.1's top byte for byte and ran ECO 2 on both: SIGNOFF PASS for the ECO'd
+  strip and top under the release bars, ``lock``, ``frozen``, ``equiv`` and ``levels`` among the passed
+  checks, every own check passing, the views of release 1.2 built and checked (manifest copy
+  ``signoff11_manifest.tsv``).
 - ``eco1.rst``: ECO 1 on the routed top of release 1.0: the patch method in five rounds, the patch, the ECO
   stage, the size goals, the equivalence proof and the testbench on the patched copy.
 - ``rc_corners.rst``: what the sign-off does with wire RC at each corner, and the capacitance per micron of
