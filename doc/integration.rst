@@ -6,18 +6,19 @@ inside. These notes give the chip team what it needs to place, power, clock, con
 ports' function, the ring protocol and the resets are specified in *Waiheke-TPG interface*.
 
 These notes describe release 1.2: the strip and the top after ECO 2, on release 1.1 (the strip of release
-1.0 and the top after ECO 1). Release 1.2 is not signed off yet: its figures below come from the runs of
-``runs/eco2.rst`` and the release runs signoff9 and signoff10 (section Release 1.2); release 1.1 is the
-signed-off hand-off until then
-(``make signoff RELEASE_SET=1.1``). Unless a figure names another run, it comes from release 1.0's layout,
+1.0 and the top after ECO 1). Release 1.2 was signed off in signoff11, its release run: one ``make signoff
+RELEASE=1`` from a clean checkout of commit c40a967, which rebuilt release 1.0's strip and release 1.1's top
+byte for byte, ran ECO 2 on both and gave SIGNOFF PASS for the ECO'd strip and top under the sign-off
+command's release bars, with every one of the project's own checks passing (section Release 1.2 gives the
+figures that ECO 2 changed). Unless a figure names another run, it comes from release 1.0's layout,
 top_route7 / strip_route6, both levels routed to GDS with the flow of commit 47590c8, and its sign-off figures
 from signoff6, the release run of release 1.0 (one ``make signoff RELEASE=1`` from a clean checkout of commit
 912c0cd). Where ECO 1 changed a figure of the top, section Release 1.1 gives it from signoff7, the release run
 of release 1.1: one ``make signoff RELEASE=1`` from a clean checkout of commit c942775, which rebuilt release
-1.0's layouts byte for byte, ran ECO 1 on the top and signed off the strip and the ECO'd top. Both releases gave
-SIGNOFF PASS at both levels under the sign-off command's release bars, with nothing pending and every one of
-the project's own checks passing. Section Release 1.2 gives what ECO 2 changes. The weaknesses that remain are
-listed under "What was not checked" below.
+1.0's layouts byte for byte, ran ECO 1 on the top and signed off the strip and the ECO'd top. Releases 1.0 and
+1.1 too gave SIGNOFF PASS at both levels under the sign-off command's release bars, with nothing pending and
+every one of the project's own checks passing. The weaknesses that remain are listed under "What was not
+checked" below.
 
 Release 1.2
 -----------
@@ -31,12 +32,18 @@ open at a core-reset release copies its word even when the top's two reset pairs
 different edges. The top's constraint bounds ``core_rst_n`` at one core period, which the port now meets
 with 0.84 ns to spare, since it reaches only the top's synchronizer at the left edge.
 
-In the hand-off views of release 1.2 (``make views``, in ``build/eco2/views``; manifest of signoff10) the
+In the hand-off views of release 1.2 (``make views``, in ``build/eco2/views``; manifest of signoff11) the
 strip's LEF and SDC are byte for byte release 1.0's, and its GDS, netlists, SPEF and Liberty views change by one
 tie cell and one AND gate and their nets. The top's LEF is byte for byte release 1.1's; its GDS, netlists,
 SPEF, Liberty views and SDC change (the SDC's bound on
 ``core_rst_n`` is 8.333 ns, was 16.666 ns). Chain 17 holds 548 flops (546 before), so a full scan load still
 takes 551 shift cycles, set by chain 16.
+
+In signoff11 the ECO'd strip kept release 1.0's timing (setup +0.913 ns at the slow corner, hold +0.087 ns at
+the fast) and the ECO'd top release 1.1's (setup +0.182 ns, hold +0.061 ns); flat timing across both levels'
+netlists gave setup +0.182 ns (func, slow) and hold +0.047 ns (fast, both modes). The top with its four strips
+drew 102.23 mW over the workload window at the typical corner, and the static drop of both levels together
+was 0.280% of VDD and 0.270% of VSS.
 
 Release 1.1
 -----------

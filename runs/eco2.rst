@@ -4,9 +4,9 @@ ECO 2 on the routed strip and top (eco2)
 ECO 2 gives the block one core-reset release, keeps a ring node's acknowledge through a core reset, and
 bounds the top's core reset at one period, as the plan *ECO 2: one core-reset release, and transfers that keep
 their acknowledge* describes. This record gives the faults that it mends, how the routed databases were
-patched, the trial sign-off runs of the two ECO'd levels and what is still open. Release 1.2 has not had its
-release run yet; every figure below is from the trial runs named beside it, on the working tree of
-2026-12-28.
+patched, the trial sign-off runs of the two ECO'd levels and what they left open. Every figure below is from
+the trial runs named beside it, on the working tree of 2026-12-28; release 1.2's release run is signoff11
+(``signoff11.rst``).
 
 The faults
 ----------
@@ -269,7 +269,8 @@ top, ``--only`` eleven checks         11 passed: ``equiv`` 6 of 6, ``frozen`` 7 
 ====================================  ======================================================================
 
 The ECO stage's setup and hold equal those of the table in The edits: the gate changed neither. The partial runs were made
-on the working tree at commits 04ff4b9 to d989318; the release run of the fixed design is signoff10.
+on the working tree at commits 04ff4b9 to d989318. The release runs of the fixed design are signoff10, which
+failed one recorded figure, and signoff11, which signed off release 1.2.
 
 Rebuild
 -------
@@ -279,12 +280,11 @@ top byte for byte (both start checks ``OK``), and ECO 2 gave the same strip and 
 tree (SHA-256: strip DEF ``5e77be81…``, GDS ``8f307d8d…``; top DEF ``f28a216b…``, GDS ``17846b42…``), with the
 same Liberty and LEF views.
 
-What is open
-------------
+What the trial runs left open
+-----------------------------
 
-- Release 1.2's release run, one ``make signoff RELEASE=1`` from a clean clone, has not run, so release 1.2 is
-  not signed off. The trial runs above were partial runs of the sign-off command on the working tree; the
-  ``levels`` check, which needs the strip's whole run, did not run at all.
+- The trial runs above were partial runs of the sign-off command on the working tree; the ``levels`` check,
+  which needs the strip's whole run, did not run in them. It passed in the release run, signoff11.
 - The top's ``power`` and ``ir`` count each strip at its own whole run's power. The strip's whole run
   (tpg_strip_eco2_whole, ``--record``, 8 jobs) gave SIGNOFF PASS, 30 passed (rtl 5,776 s), record written, and the top's power run
   (rec_top_power) read it through a copy of the top's configuration whose strip report pointed there, since

@@ -7,98 +7,81 @@ strips and the tower, and sends one 96-bit trigger word per crossing as three 32
 120 MHz. The design has two hardened levels: the strip partition `tpg_strip` (four channels, 13 shared
 multipliers, two coefficient banks of two 512x32 SRAMs each), placed four times, and the top `tpg_top`.
 
-![Routed top of release 1.1 (ECO 1 on top_route7; picture of the eco1 build, whose GDS signoff7 rebuilt byte for byte): four strips over the band of top logic, the sample bus entering from the bottom edge under each strip and the trigger bus at the right end](runs/pictures/tpg_top_eco1_eco1.jpg)
+![Routed top of release 1.2 (ECO 2 on release 1.1's top; picture of signoff10's layout, whose DEF and GDS signoff11 rebuilt byte for byte): four strips over the band of top logic, the sample bus entering from the bottom edge under each strip and the trigger bus at the right end](runs/pictures/tpg_top_eco2_signoff10.jpg)
 
-**Release 1.2 is in progress and not signed off.** It is release 1.1 with ECO 2: the top's synchronized
-core reset now drives the strips' reset pins, so the whole block leaves a core reset on one edge and takes its
-first strobe and `bcr` in cycle 4 after the release; the ring nodes' transfers keep their acknowledge through a
-core reset, so every transfer makes the full round trip; each node's pending flag is cleared by the data-path
-reset too, so a transfer open at a core-reset release copies its word even when the top's data-path reset
-leaves reset an edge after its asynchronous reset; and the top bounds `core_rst_n` at one core period again.
-Both levels are changed by ECOs on their released routed databases, after a check that those rebuilt byte for
-byte (`eco/eco2/`, plan in `doc/eco2.rst`, record in `runs/eco2.rst`), and sign off as `tpg_strip_eco2` and
-`tpg_top_eco2`. Two release runs have been made: signoff9 (`runs/signoff9.rst`, commit 285483b) gave SIGNOFF
-PASS at both levels, but its candidate lacked the pending flag's fix (case EC5 of `doc/design_review.rst`) and
-was withdrawn; signoff10 (`runs/signoff10.rst`, commit d989318, with the fix) failed both levels' `record`
-check on one figure, the excepted endpoints that the fix adds (strip 2188 against 2186 recorded, top 2296
-against 2294), which ae6e7e0 renewed; every other check passed but the top's `levels`, which follows the
-strip's verdict. The next release run, one `make signoff RELEASE=1` from a clean clone of a commit at or after ae6e7e0
-(about five hours, the machine to itself), decides release 1.2. `make signoff` builds and signs off release
-1.2.
+**Release 1.2 is commit c40a967.** One `make signoff RELEASE=1` from a clean clone of it (run signoff11,
+`runs/signoff11.rst`, 21:58 to 02:27, 4 h 29 min) gave **SIGNOFF PASS** for the ECO'd strip `tpg_strip_eco2` and the ECO'd top
+`tpg_top_eco2` under the sign-off command's release bars, with `frozen`, `equiv`, `lock` and `levels` among
+the passed checks, nothing pending, every own check passing (among them `check-first-access-skew` and
+`check-data-path-reset-late`) and the hand-off views built and checked; `make signoff` exited 0 through its
+own verdict check. Release 1.2 is release 1.1 with ECO 2: the top's synchronized core reset drives the
+strips' reset pins, so the whole block leaves a core reset on one edge and takes its first strobe and `bcr`
+in cycle 4 after the release; the ring nodes' transfers keep their acknowledge through a core reset, so every
+transfer makes the full round trip; each node's pending flag is cleared by the data-path reset too, so a
+transfer open at a core-reset release copies its word even when the top's data-path reset leaves reset an
+edge after its asynchronous reset; and the top bounds `core_rst_n` at one core period again. Both levels
+are changed by ECOs on their released routed databases, after a check that those rebuilt byte for byte
+(`eco/eco2/`, plan in `doc/eco2.rst`, record in `runs/eco2.rst`). `make signoff` builds and signs off
+release 1.2; the earlier release runs of release 1.2 are recorded too: signoff9 (a candidate without the
+pending flag's fix, withdrawn) and signoff10 (the fixed design, failed on one recorded figure that
+ae6e7e0 renewed).
 
 **Release 1.1 is commit c942775.** One `make signoff RELEASE=1` from a clean clone of it (run signoff7,
 `runs/signoff7.rst`, 11:27 to 16:27, 5 h 0 min) gave **SIGNOFF PASS** for the strip `tpg_strip` and for the
-ECO'd top `tpg_top_eco1` under the sign-off command's release bars, with `frozen`, `equiv` and `lock` among
-the passed checks, every own check passing and the hand-off views built and checked; `make signoff` exited 0
-through its own verdict check. Release 1.1 is release 1.0 with ECO 1, which adds `MONITOR` (bit 8 of
-`SPIKE_FRACTION`: spikes flagged, their energy kept) to the routed top as a functional ECO. The strip is
-unchanged. The ECO's RTL, model and testbench are patches in `eco/eco1/` on a copy of the frozen sources,
-the ECO stage edits release 1.0's routed top after checking that it rebuilt byte for byte, and the ECO'd top
-signs off as the level `tpg_top_eco1` (plan in `doc/eco1.rst`, record in `runs/eco1.rst`). Rebuild and
-sign it off with `make signoff RELEASE_SET=1.1`.
+ECO'd top `tpg_top_eco1` under the sign-off command's release bars. Release 1.1 is release 1.0 with ECO 1,
+which adds `MONITOR` (bit 8 of `SPIKE_FRACTION`: spikes flagged, their energy kept) to the routed top as a
+functional ECO (plan in `doc/eco1.rst`, record in `runs/eco1.rst`). Rebuild and sign it off with
+`make signoff RELEASE_SET=1.1`; its targets table is in the README of commit c942775.
 
 **Release 1.0 is commit 912c0cd** (run signoff6, `runs/signoff6.rst`, 5 h 28 min, SIGNOFF PASS at both
 levels under the release bars). Rebuild and sign it off with `make signoff RELEASE_SET=1.0` from a clean
 clone of that commit or of any later one.
 
-## Targets and results of release 1.1
+## Targets and results of release 1.2
 
-Every figure comes from signoff7 (`runs/signoff7.rst`) unless a row says otherwise: one `make signoff
-RELEASE=1` from a clean clone of commit c942775, with `build/` empty. It rebuilt both levels of release 1.0
-byte for byte (the strip and top_route7, SHA-256 equal to signoff6's), ran ECO 1 on that top, byte for byte
-equal to the eco1 build, then the sign-off of the strip and of the ECO'd top at 8 jobs and the project's own
-checks. Everything is the sign-off command's figure unless a row names one of the project's own checks;
-"top" is the ECO'd top, and release 1.0's top figure stands beside it where it differs.
+Every figure comes from signoff11 (`runs/signoff11.rst`) unless a row says otherwise: one `make signoff
+RELEASE=1` from a clean clone of commit c40a967, with `build/` empty. It rebuilt release 1.0's strip and
+release 1.1's top byte for byte (the ECO stages' start checks all `OK`), ran ECO 2 on both, byte for byte
+equal to signoff10's layouts, then the sign-off of the ECO'd strip and top at 8 jobs under the release bars
+and the project's own checks. Everything is the sign-off command's figure unless a row names one of the
+project's own checks; "strip" and "top" are the ECO'd levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, slack >= 0 | strip +0.913 ns; top +0.183 ns (release 1.0 +0.682) (typ +1.336 / +2.239, fast +1.558 / +2.861 ns) | signoff7 |
-| Hold at slow, typical and fast, func and shift, 50 ps | slack >= 0 | strip func +0.272 / +0.167 / +0.087 ns, shift +0.336 / +0.181 / +0.087 ns; top func +0.210 / +0.116 / +0.061 ns, shift +0.210 / +0.116 / +0.061 ns (slow / typ / fast; release 1.0 +0.382 / +0.192 / +0.089 in both) | signoff7 |
-| Scan shift, 25 MHz | slack >= 0 | strip setup +13.65 ns; top setup +14.32 ns | signoff7 |
-| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +0.183 ns (func, slow); hold +0.048 ns (func, fast), +0.046 ns (shift, fast) | own check in signoff7 |
-| Throughput | 3 cycles a word | 3.0 | signoff7 bench |
-| Latency, sample port to last beat | at most 15 cycles | 14 | signoff7 bench |
-| Strip size, N_MUL in 11 to 16 | about 17,000 cells | 16,656 logic cells at N_MUL = 13 | signoff7 |
-| Top's own size | about 10,000 cells (first estimate; the specification's Top floorplan gives the reason for the larger size) | 14,072 logic cells in the patched copy's synthesis (release 1.0 14,017) | signoff7 |
-| Size of ECO 1 | `frozen` and the goals of `signoff/tpg_top_eco1.toml` | 56 cells added (at most 80), 19 removed (at most 30), 0 moved, 0 resized, 167 nets rerouted (at most 250); ports, pins, pin order, outline, placement and clock tree of release 1.0 kept | signoff7 |
-| Equivalence of the ECO'd netlist | every point proved | 1,097 of 1,097 registers, 34 of 34 outputs, 256 of 256 macro inputs against the patched copy's synthesis, nothing undecided | signoff7 |
+| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, slack >= 0 | strip +0.913 ns; top +0.182 ns (typ +1.336 / +1.934, fast +1.558 / +2.666 ns) | signoff11 |
+| Hold at slow, typical and fast, func and shift, 50 ps | slack >= 0 | strip func +0.272 / +0.167 / +0.087 ns, shift +0.336 / +0.181 / +0.087 ns; top func +0.210 / +0.116 / +0.061 ns, shift +0.210 / +0.116 / +0.061 ns (slow / typ / fast) | signoff11 |
+| Scan shift, 25 MHz | slack >= 0 | strip setup +13.78 ns; top setup +10.43 ns (release 1.1 +14.32: in scan shift the raw reset now runs through the synchronized reset's tree to the strips) | signoff11 |
+| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +0.182 ns (func, slow), +6.670 ns (shift, slow); hold +0.047 ns (func and shift, fast) | own check in signoff11 |
+| `core_rst_n`, port to the top's reset synchronizer | one core period, 8.333 ns (was two in releases 1.0 and 1.1) | +0.837 ns (slow), our own extraction; the sign-off's `constrained` and `slack` pass with the bound | flat timing in `runs/eco2.rst`; signoff11 |
+| Throughput | 3 cycles a word | 3.0 | signoff11 bench |
+| Latency, sample port to last beat | at most 15 cycles | 14 | signoff11 bench |
+| First strobe and `bcr` after a core reset | taken by the whole block or by none of it | cycle 4 at every strip and the top; one strip's reset pin 2.5 ns late passes on the RTL and the final netlists | signoff11 bench; own check `check-first-access-skew` in signoff11 |
+| Transfer open at a core-reset release, data-path reset an edge late | word copied, flag cleared once | passes on the RTL and the final netlists; fails without the fix | own check `check-data-path-reset-late` in signoff11 |
+| Strip size, N_MUL in 11 to 16 | about 17,000 cells | 16,697 logic cells at N_MUL = 13 in the patched copy's synthesis, 17,110 cells in all (release 1.0 16,656 logic cells) | signoff11 |
+| Top's own size | about 10,000 cells (first estimate; the specification's Top floorplan gives the reason for the larger size) | 13,915 logic cells in the patched copy's synthesis (release 1.1 14,072) | signoff11 |
+| Size of ECO 2 | `frozen` and the goals of `signoff/tpg_strip_eco2.toml` and `signoff/tpg_top_eco2.toml` | strip 2 cells added (at most 10), 0 removed, moved or resized, 5 nets rerouted (at most 20); top 10 added (at most 30), 6 removed (at most 20), 0 moved or resized, 50 nets rerouted (at most 60); ports, pins, pin order, outline, placement and clock tree of the start kept | signoff11 |
+| Equivalence of the ECO'd netlists | every point proved | strip 1,756 of 1,756 registers, 82 of 82 outputs, 624 of 624 macro inputs; top 1,099 of 1,099 registers, 34 of 34 outputs, 256 of 256 macro inputs; each against its patched copy's synthesis, nothing undecided | signoff11 |
 | Starting utilization of the strip | 53% | 52.97% of the fixed outline (53.4% of the inset core) | floorplan of strip_route6 |
-| Channels between strips | at most 40 um | 11.04 um | floorplan check in signoff7 |
-| Outline | 2.5:1, fixed at RTL freeze | strip 928.32 x 1,122.66 um; top 3,870.72 x 1,546.02 um (locked goal `outline_aspect` 2.5037, inside 2.49 to 2.51); every GDS layer inside it | goals and views check in signoff7 |
-| Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.024% (VDD), 0.026% (VSS); top 0.257% (VDD), 0.244% (VSS), fed at both ends of its 39 VSS and 38 VDD TopMetal2 straps, strips at their own run's 22.87 mW; strip plus top 0.280% (VDD), 0.270% (VSS) | signoff7; own check in signoff7 |
-| Grid current density | DC limits of the technology LEF | worst top Metal1 at 28.1% of its limit, strip Metal1 13.7% | own check in signoff7 |
-| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide, over 50 um | no line over 5 um (straps 4.8 um) | own check in signoff7 |
-| DRC and LVS | clean, no waiver | strip and top 0 markers under the release deck (590 rules; the kit's extra rules, 862 in all, gave 0 markers on release 1.0's GDS in signoff5 and were not run on the ECO'd top); LVS clean at both levels (top: 127,681 instances, 18,418 nets, 289 ports) | signoff7; signoff5 |
-| Power, workload window, typical | none | strip 22.87 mW (7.75 mW SRAMs); top with four strips 102.24 mW | signoff7 |
-| Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | routing check passes at both levels | signoff7 |
-| Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 551 and 546 at the top (release 1.0 546 and 546); every chain shifts | scan reports of strip_route6 and eco1; own check in signoff7 |
-| Coverage of the RTL | 90% of lines and branches | strip 100% and 99.3%; top (patched copy) 100% and 99.6% | signoff7 |
-| Mutants | 26 of 30 and 14 of 20 | strip 27 and 19; top (patched copy) 28 and 19; CI draws strip 27 and 19, top 28 and 19 | signoff7; ci_mutants |
-
-## Release 1.2 so far
-
-Release 1.2 is not signed off. Its figures so far come from the release runs signoff9 (commit 285483b, the
-withdrawn candidate without the pending flag's fix) and signoff10 (commit d989318, with it), and from partial
-runs on the working tree (`runs/eco2.rst`).
-
-| Item | Result | Run |
-|---|---|---|
-| Strip `tpg_strip_eco2`, whole run under the release bars | 30 passed, `record` failed on `excepted_endpoints` alone (2188, recorded 2186; renewed in ae6e7e0) | signoff10 |
-| Strip setup and hold, func, slow / typ / fast | setup +0.913 / +1.336 / +1.558 ns, hold +0.272 / +0.167 / +0.087 ns, as release 1.0 | signoff10 |
-| Size of ECO 2 in the strip | 2 cells added (tie cell, AND gate), 0 removed, moved or resized, 5 nets rerouted | signoff10 `frozen` |
-| Strip power and static drop | 22.87 mW (SRAMs 7.74 mW); 0.026% | signoff10 |
-| Strip coverage and mutants | lines 99.39%, branches 97.96% (the fix's branch is never taken in a strip); mutants 26 of 30 and 19 of 20 | signoff10 |
-| Top `tpg_top_eco2`, whole run under the release bars | 30 passed, among them `equiv`, `frozen`, `rtl`, `drc`, `lvs`, `mutants`; `record` failed on `excepted_endpoints` alone (2296, recorded 2294; renewed in ae6e7e0) and `levels` with the strip's verdict; setup +0.182 ns (slow), hold +0.061 ns (fast), 102.23 mW, static drop 0.256%; own checks not run, since `make signoff` stops at a failed level | signoff10 |
-| Top, without the fix | SIGNOFF PASS, 32 passed; setup +0.183 ns (slow), hold +0.061 ns (fast); 102.23 mW; static drop 0.256% | signoff9 |
-| Top with the fix, eleven checks | `equiv`, `frozen` (10 cells added, 6 removed, 0 moved or resized, 50 nets rerouted), `slack` (setup +0.182 ns slow, hold +0.061 ns fast) and eight more passed | top_quick |
-| Own checks | all passed in signoff9; `check-data-path-reset-late` (new) passes on the patched RTL and the ECO'd netlists and fails without the fix, as its fault check requires | signoff9; work build, `runs/eco2.rst` |
-| `core_rst_n` port to the top's synchronizer, bound of one period | +0.837 ns (slow), our own extraction | flat timing in `runs/eco2.rst` |
-| Skew test (one strip's reset pin 2.5 ns late) | passes on release 1.2's RTL and final netlists, fails on release 1.1's RTL | own check `check-first-access-skew` in signoff9 |
+| Channels between strips | at most 40 um | 11.04 um | floorplan check in signoff11 |
+| Outline | 2.5:1, fixed at RTL freeze | strip 928.32 x 1,122.66 um; top 3,870.72 x 1,546.02 um (locked goal `outline_aspect` 2.5037, inside 2.49 to 2.51); every GDS layer inside it | goals and views check in signoff11 |
+| Static IR drop, strip plus top | 3% (2.0% + 1.0%) | strip 0.024% (VDD), 0.026% (VSS); top 0.256% (VDD), 0.244% (VSS), fed at both ends of its 39 VSS and 38 VDD TopMetal2 straps, strips at their own run's 22.87 mW; strip plus top 0.280% (VDD), 0.270% (VSS) | signoff11; own check in signoff11 |
+| Grid current density | DC limits of the technology LEF | worst top Metal1 at 28.1% of its limit, strip Metal1 13.7% | own check in signoff11 |
+| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide, over 50 um | no line over 5 um (straps 4.8 um) | own check in signoff11 |
+| DRC and LVS | clean, no waiver | strip and top 0 markers under the release deck (590 rules; the kit's extra rules, 862 in all, gave 0 markers on release 1.0's GDS in signoff5 and were not run on the ECO'd levels); LVS clean at both levels | signoff11; signoff5 |
+| Power, workload window, typical | none | strip 22.87 mW (7.74 mW SRAMs); top with four strips 102.23 mW | signoff11 |
+| Routing layers | strip Metal1 to Metal5; top up to TopMetal1 | routing check passes at both levels | signoff11 |
+| Scan | 4 chains a strip, 2 at the top | 4 x 439 flops a strip; 551 and 548 at the top; every chain shifts | own check in signoff11 |
+| Coverage of the RTL | 90% of lines and branches | strip 99.39% and 97.96%; top 99.63% and 98.73% (patched copies; the pending flag's clearing by the data-path reset alone is never reached in the bench) | signoff11 |
+| Mutants | 26 of 30 and 14 of 20 | strip 26 and 19; top 28 and 19 | signoff11 |
 
 ## Status
 
 What is closed:
 
+- Release 1.2 (commit c40a967, run signoff11): SIGNOFF PASS for `tpg_strip_eco2` and `tpg_top_eco2` under
+  the release bars, `lock`, `frozen`, `equiv` and `levels` among the passed checks, nothing pending, every own
+  check passing (`check-first-access-skew` and `check-data-path-reset-late` among them), the hand-off views of
+  release 1.2 built and checked (`runs/signoff11.rst`, manifest copy `runs/signoff11_manifest.tsv`).
 - ECO 2's design work for release 1.2: the RTL, constraint and testbench patches in `eco/eco2/`, the ECO
   stage on both released routed levels (after their hash check), the sign-off configurations
   `tpg_strip_eco2` and `tpg_top_eco2` on the locked limits, the specification, interface, integration notes,
@@ -131,12 +114,12 @@ What is closed:
   repair adds 12 buffers (`runs/eco1.rst`). In signoff7 `frozen` measured 56 cells added, 19 removed, 0 moved
   or resized and 167 nets rerouted, and `equiv` proved 1,097 of 1,097 registers, 34 outputs and 256 macro
   inputs against the patched copy's synthesis.
-- The project's own checks in the same run, on its netlists, parasitics and grid analysis: the scan shift
-  through all 22 chains (chain 16 now 551 flops), the four-state reset check, flat timing in both modes at the
+- The project's own checks in signoff11, on its netlists, parasitics and grid analysis: the scan shift
+  through all 22 chains (chains 16 and 17 of the top 551 and 548 flops), the four-state reset check, flat timing in both modes at the
   slow and fast corners, the clock trees of both levels at every corner, the grid's drop and current density,
   TopMetal2 spacing, the macro-pin resets, the floorplan targets and the views' checks all pass.
-- `make views` writes the hand-off set of release 1.1 (the strip of release 1.0 and the ECO'd top) into
-  `build/views` with a manifest, and checks it. The parasitics are one nominal extraction a level,
+- `make views` writes the hand-off set of release 1.2 (both ECO'd levels) into `build/eco2/views` with a
+  manifest, and checks it; with `RELEASE_SET=1.1` or `1.0` it writes those releases' sets into `build/views`. The parasitics are one nominal extraction a level,
   `LEVEL.nominal.spef`; the sign-off times its slow and fast corners on that extraction with the wire
   capacitance scaled by 1.12 and 0.88 (`runs/rc_corners.rst`).
 - CI runs release 1.2's ECO'd strip's and top's bench, coverage and mutant draws side by side, the lock check of
@@ -144,26 +127,26 @@ What is closed:
   strip and top and of the ECO'd levels' synthesized netlists. On a clean clone of af11ab7 with an empty HOME,
   `.ci/run` passed 8 of its 9 steps in about 23 minutes (the ECO'd top's function step 1,218 s, the
   strip's 1,023 s, side by side); the ninth, `ci-lock-top`, failed there only because that folder had no copy
-  of the lock beside the clone, and passed once the copy was put there. Later commits change documents and
-  run records alone.
+  of the lock beside the clone, and passed once the copy was put there. Later commits change documents,
+  recorded figures and run records alone; CI passed on c40a967, the commit of release 1.2.
 
-What is open for release 1.2:
+What is open in release 1.2:
 
-- Its release run. signoff10, of the fixed design, failed both levels' `record` check on the excepted
-  endpoints that the fix adds (renewed in ae6e7e0), and no own check ran in it; signoff9 passed but was of the withdrawn candidate. The
-  next release run, from a clean clone of a commit at or after ae6e7e0 with the machine to itself (signoff9
-  peaked at 44.6 GB of its 47 GB), decides release 1.2.
+- The release run needs the machine to itself: used memory peaked at 44.6 GB of 47 GB in signoff11. The
+  earlier release runs of release 1.2 stay recorded: signoff9 passed but was of the withdrawn candidate;
+  signoff10, of the fixed design, failed both levels' `record` check on the excepted endpoints that the fix
+  adds (renewed in ae6e7e0).
 - `first_access_skew` and `data_path_reset_late`, the tests of the first fault and of EC5, reach into the
   design (one strip's reset pin, the top's assertion synchronizer), which the sign-off's bench rules forbid,
   so they run as the own checks `check-first-access-skew` and `check-data-path-reset-late` (on the RTL and
   the final netlists) rather than in the sign-off's bench. The fix's branch of the pending flag is never
   taken in the sign-off's bench, and in a strip never at all, since a strip's two reset pairs leave reset
-  together: the strip's coverage fell to 99.39% of lines and 97.96% of branches (signoff10).
-- The top's bench runs took 42 s under the sign-off in signoff9, over its advised 40 s (the strip's 34 s in
-  signoff10); case c of
+  together: the strip's coverage fell to 99.39% of lines and 97.96% of branches (signoff11).
+- The top's bench runs took 50 s under the sign-off in signoff11, over its advised 40 s (the strip's 37 s);
+  case c of
   `core_reset_handshake` sweeps its reset over cycles taken from the interface's rule; the strip's mutant
   draw has one new survivor (15, the ring request without its reset) with a written reason and no test.
-- The top keeps release 1.1's setup slack (+0.183 ns) and hold (+0.061 ns); shift-mode setup fell from
+- The top keeps release 1.1's setup slack (+0.182 ns against +0.183) and hold (+0.061 ns); shift-mode setup fell from
   +14.32 to +10.43 ns, since in scan shift the raw reset now runs through the synchronized reset's tree to
   the strips.
 
@@ -199,12 +182,13 @@ What is open (weaknesses of releases 1.0 and 1.1; see `runs/`):
   `runs/mutants2.rst` and `runs/ci_mutants.rst`.
 - Under the release bars the sign-off's DRC runs its 590-rule deck and leaves out the kit's extra rules, since
   the design has over 10,000 cells; all 862 rules gave 0 markers on release 1.0's GDS in signoff5, and they
-  have not run on the ECO'd top's GDS.
+  have not run on the ECO'd levels' GDS (releases 1.1 and 1.2).
 - The release run came near the machine's memory: used memory, sampled each minute, peaked at 43 of 47 GB
   during the ECO'd top's sign-off (signoff7).
-- The sign-off of the top takes about three hours (2 h 58 min in signoff7, 3 h 41 min in the trial
-  eco1_signoff1), most of it in the command's own process on one core, after the strip's (1 h 48 min, its
-  RTL check on one core), so a whole `make signoff` takes about five hours.
+- The sign-off of the top takes about three hours (2 h 44 min in signoff11, 2 h 58 min in signoff7, 3 h 41
+  min in the trial eco1_signoff1), most of it in the command's own process on one core, after the strip's
+  (1 h 30 min in signoff11, its RTL check on one core), so a whole `make signoff` takes four and a half to
+  five hours (4 h 29 min in signoff11).
 
 ## Building and handing off
 
@@ -237,7 +221,7 @@ clocking, constraining and testing the block are in `doc/integration.rst`.
 | `flow/` | technology set-up and one Tcl script per layout stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks, the pin-table generator and the clock-arrival report (`make clock-arrival`) |
-| `signoff/` | sign-off configurations, the specification's locked limits, and `pending` (empty at releases 1.0 and 1.1, and now) |
+| `signoff/` | sign-off configurations, the specification's locked limits, and `pending` (empty at releases 1.0, 1.1 and 1.2, and now) |
 | `designs/` | the design descriptions that the sign-off reads |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | inputs written for the project's own checks |
