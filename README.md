@@ -128,7 +128,8 @@ What is closed:
   `.ci/run` passed 8 of its 9 steps in about 23 minutes (the ECO'd top's function step 1,218 s, the
   strip's 1,023 s, side by side); the ninth, `ci-lock-top`, failed there only because that folder had no copy
   of the lock beside the clone, and passed once the copy was put there. Later commits change documents,
-  recorded figures and run records alone; CI passed on c40a967, the commit of release 1.2.
+  recorded figures and run records alone; CI passed on c40a967, the commit of release 1.2, and `.ci/run`
+  passed all 9 steps in about 18 minutes on a clean clone of ea06d20 with the lock beside it.
 
 What is open in release 1.2:
 
